@@ -33,13 +33,27 @@ $(CLUSTER_BUILD)/6_route.odb $(CLUSTER_FINAL) &: $(CLUSTER_BUILD)/6_route.hash
 # ------------------------------------------------------------------------------
 # ec_cluster views for the top
 # ------------------------------------------------------------------------------
+# The views are timed with sign-off's own extraction of the final database,
+# which its parasitics check writes at each corner in a run of its own.
+CLUSTER_PARASITICS ?= build/signoff/ec_cluster_parasitics
+CLUSTER_VIEW_SPEF   = $(CLUSTER_PARASITICS)/parasitics/$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)).spef
+
+$(CLUSTER_BUILD)/parasitics.hash: $(CLUSTER_FINAL) flow-always
+	$(call content_stamp,$@,$(CLUSTER_FINAL) signoff/ec_cluster.toml,)
+
+$(CLUSTER_PARASITICS)/parasitics.done: $(CLUSTER_BUILD)/parasitics.hash
+	signoff run signoff/ec_cluster.toml --only parasitics --out $(CLUSTER_PARASITICS)
+	$(foreach corner,$(CLUSTER_VIEW_CORNERS),test -s $(call CLUSTER_VIEW_SPEF,$(corner)) &&) touch $@
+
 # One session a corner, as for the placement views, which these replace under
 # the same names.
-$(CLUSTER_BUILD)/views_final.hash: $(CLUSTER_BUILD)/6_final.odb flow-always
-	$(call content_stamp,$@,$< $(CLUSTER_SCRIPTS)/views.tcl $(CLUSTER_LOAD),$(NUM_CORES))
+$(CLUSTER_BUILD)/views_final.hash: $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_PARASITICS)/parasitics.done flow-always
+	$(call content_stamp,$@,$< $(foreach corner,$(CLUSTER_VIEW_CORNERS),$(call CLUSTER_VIEW_SPEF,$(corner))) \
+	  $(CLUSTER_SCRIPTS)/views.tcl $(CLUSTER_LOAD),$(NUM_CORES))
 
 $(CLUSTER_BUILD)/views_final.done: $(CLUSTER_BUILD)/views_final.hash
-	$(foreach corner,$(CLUSTER_VIEW_CORNERS),CLUSTER_CORNERS=$(corner) $(call cluster_stage,views.tcl,7_views_$(corner)) &&) true
+	$(foreach corner,$(CLUSTER_VIEW_CORNERS),CLUSTER_CORNERS=$(corner) CLUSTER_VIEW_SPEF=$(abspath $(call CLUSTER_VIEW_SPEF,$(corner))) \
+	  $(call cluster_stage,views.tcl,7_views_$(corner)) &&) true
 	touch $@
 
 # ------------------------------------------------------------------------------

@@ -24,10 +24,15 @@ set ::clock_tree_built 1
 load_stage 6_final.odb 7_views_$corner
 
 # ------------------------------------------------------------------------------
-# Extracted parasitics
+# Sign-off parasitics
 # ------------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# The views are timed with sign-off's extraction of the final database, which
+# gives the cuts V1 to V9 their resistance. Extracted here with the same rules
+# but the technology LEF's cut resistance, the clock reached the partition's
+# registers 22 ps sooner at FF (minimum 57.8 against 79.9 ps, mean 83.6
+# against 105.0 ps, clock port without drive), and the top's hold into the
+# partition read 30 to 47 ps better than flat timing of both levels.
+read_spef $::env(CLUSTER_VIEW_SPEF)
 
 write_report 7_views_${corner}_timing.rpt {
   report_worst_slack -max

@@ -56,13 +56,15 @@ proc overflow_count {file} {
     return $count
 }
 
-# Cells that repair added join their regions, are legalized, and their nets
-# are routed again; returns the congested cells left.
+# Cells that repair added join their regions and are legalized, and the
+# whole top is routed again; returns the congested cells left. An
+# incremental route after repair ran over 70 minutes without ending twice
+# (r09, r10), with 35 hold buffers added; a second full route in one session
+# took 3 minutes on the r09 database, since pin access is kept.
 proc reroute_repairs {report} {
     join_regions
-    global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report
+    global_route -allow_congestion -congestion_report_file $report
     overflow_count $report
 }
 
@@ -152,13 +154,12 @@ if {$step eq "global"} {
     # -------------------------------------------------------------------------
     # Hold margin at the partitions' inputs
     # -------------------------------------------------------------------------
-    # The partition's timing views give its clock pin less latency than the
-    # partition's signed-off parasitics do: flat timing of the tree database
-    # met hold at the partition inputs 30 to 34 ps worse at FF, and 38 to
-    # 47 ps worse at SS, than the top's own timing through the views. Hold
-    # checks at the partition clock pins take 50 ps more uncertainty here, so
-    # that the paths into the partitions are padded for the flat timing. This
-    # margin only tightens the checks and is the flow's alone.
+    # The partition's views model its clock pin with no input slew; the top's
+    # tree gives those pins about 11 ps at SS (r10 tree database), which adds
+    # about 2 ps of clock latency inside the partition at FF (7 ps for 40 ps
+    # of slew, partition alone with sign-off parasitics). Hold checks at the
+    # partition clock pins take 10 ps more uncertainty here. This margin only
+    # tightens the checks and is the flow's alone.
     set partition_clock_pins {}
     set partition_inputs     {}
     foreach inst [$block getInsts] {
@@ -171,7 +172,7 @@ if {$step eq "global"} {
     if {[llength $partition_clock_pins] != 4} {
         utl::error FLW 715 "found [llength $partition_clock_pins] partition clock pins, not 4"
     }
-    set_clock_uncertainty -hold 60 $partition_clock_pins
+    set_clock_uncertainty -hold 20 $partition_clock_pins
 
     estimate_parasitics -global_routing
     unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
