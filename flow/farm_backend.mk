@@ -5,22 +5,29 @@
 # Included after farm.mk, whose ORFS call, views and fingerprints it shares.
 FARM_CTS_INPUTS          = $(FARM_BUILD)/4_place.odb $(FARM_FLOW)/cts.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
-FARM_GLOBAL_ROUTE_INPUTS = $(FARM_BUILD)/5_cts.odb $(FARM_FLOW)/route.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
+FARM_REPAIR_INPUTS       = $(FARM_BUILD)/5_cts.odb $(FARM_FLOW)/route.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
+                           $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
+FARM_GLOBAL_ROUTE_INPUTS = $(FARM_BUILD)/6_1_repair.odb $(FARM_FLOW)/route.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
 FARM_ROUTE_INPUTS        = $(FARM_BUILD)/6_1_grt.odb $(FARM_FLOW)/route.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
 
 $(eval $(call farm_fingerprint,cts,$(FARM_CTS_INPUTS)))
+$(eval $(call farm_fingerprint,repair,$(FARM_REPAIR_INPUTS)))
 $(eval $(call farm_fingerprint,global_route,$(FARM_GLOBAL_ROUTE_INPUTS)))
 $(eval $(call farm_fingerprint,route,$(FARM_ROUTE_INPUTS)))
 
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-# route.tcl runs in two steps: global route with repair, which stops short of
-# detailed routing, and detailed route from its database.
+# route.tcl runs in three steps, each in a session of its own: global route
+# with repair and legalization; global route of the repaired top, which stops
+# short of detailed routing; and detailed route from its database.
 $(FARM_BUILD)/5_cts.odb: $(FARM_BUILD)/cts.sha256
 	$(FARM_ORFS) RUN_SCRIPT=$(FARM_FLOW)/cts.tcl RUN_LOG_NAME_STEM=5_cts run
+
+$(FARM_BUILD)/6_1_repair.odb: $(FARM_BUILD)/repair.sha256
+	$(FARM_ORFS) FARM_ROUTE_STEP=repair RUN_SCRIPT=$(FARM_FLOW)/route.tcl RUN_LOG_NAME_STEM=6_1_repair run
 
 $(FARM_BUILD)/6_1_grt.odb: $(FARM_BUILD)/global_route.sha256
 	$(FARM_ORFS) FARM_ROUTE_STEP=global RUN_SCRIPT=$(FARM_FLOW)/route.tcl RUN_LOG_NAME_STEM=6_1_grt run
@@ -31,9 +38,10 @@ $(FARM_BUILD)/6_route.odb: $(FARM_BUILD)/route.sha256
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-.PHONY: farm-cts farm-global-route farm-route
+.PHONY: farm-cts farm-repair farm-global-route farm-route
 
 farm-cts:          $(FARM_BUILD)/5_cts.odb
+farm-repair:       $(FARM_BUILD)/6_1_repair.odb
 farm-global-route: $(FARM_BUILD)/6_1_grt.odb
 farm-route:        $(FARM_BUILD)/6_route.odb
 

@@ -18,7 +18,7 @@ set step    $::env(FARM_ROUTE_STEP)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
-read_db $results/[dict get {global 5_cts.odb detail 6_1_grt.odb} $step]
+read_db $results/[dict get {repair 5_cts.odb global 6_1_repair.odb detail 6_1_grt.odb} $step]
 
 # The SDC's flow-only hold multicycle from scan_en to cfg_clk counts launch
 # (clk) cycles, which puts the hold check 3.75 ns after launch, and repair
@@ -56,44 +56,64 @@ proc overflow_count {file} {
     return $count
 }
 
-# Cells that repair added join their regions and are legalized, and the
-# whole top is routed again; returns the congested cells left. An
-# incremental route after repair ran over 70 minutes without ending twice
-# (r09, r10), with 35 hold buffers added; a second full route in one session
-# took 3 minutes on the r09 database, since pin access is kept.
-proc reroute_repairs {report} {
-    join_regions
-    detailed_placement
-    global_route -allow_congestion -congestion_report_file $report
-    overflow_count $report
-}
-
 # Worst setup and hold slack in picoseconds
 proc worst_slacks {} {
     list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
 
-if {$step eq "global"} {
+# -----------------------------------------------------------------------------
+# Hold margin at the partitions' inputs
+# -----------------------------------------------------------------------------
+# The partition's views model its clock pin with no input slew; the top's
+# tree gives those pins about 11 ps at SS (r10 tree database), which adds
+# about 2 ps of clock latency inside the partition at FF (7 ps for 40 ps of
+# slew, partition alone with sign-off parasitics). Hold checks at the
+# partition clock pins take 10 ps more uncertainty in the repair and the
+# reports here. This margin only tightens the checks and is the flow's alone.
+set partition_clock_pins {}
+set partition_inputs     {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ec_cluster"} continue
+    lappend partition_clock_pins [get_pins [$inst getName]/clk]
+    foreach pin [get_pins [$inst getName]/*] {
+        if {[get_property $pin direction] eq "input"} { lappend partition_inputs $pin }
+    }
+}
+if {[llength $partition_clock_pins] != 4} {
+    utl::error FLW 715 "found [llength $partition_clock_pins] partition clock pins, not 4"
+}
+set_clock_uncertainty -hold 20 $partition_clock_pins
 
-    # -------------------------------------------------------------------------
-    # Global route
-    # -------------------------------------------------------------------------
-    # M6 and M7 carry no pins or cells over the partitions, which cover 78% of
-    # the die, so none of their tracks is kept in reserve. With a tenth kept,
-    # the placement overflowed M6 by 635 beside the spine (five congestion
-    # iterations), and by 80 with none.
-    #
-    # The overflow left sat on M6 at the partitions' spine edges, where the
-    # hops onto their pins turn over the partitions' blocked M2 to M5. A
-    # quarter of M2 to M5 in reserve left 222 congested cells after five
-    # iterations and took 45 more, 1 h 22 min; a tenth left 36, and the
-    # route reached zero overflow in 6 min.
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+# M6 and M7 carry no pins or cells over the partitions, which cover 78% of the
+# die, so none of their tracks is kept in reserve. With a tenth kept, the
+# placement overflowed M6 by 635 beside the spine (five congestion
+# iterations), and by 80 with none.
+#
+# The overflow left sat on M6 at the partitions' spine edges, where the hops
+# onto their pins turn over the partitions' blocked M2 to M5. A quarter of M2
+# to M5 in reserve left 222 congested cells after five iterations and took 45
+# more, 1 h 22 min; a tenth left 36, and the route reached zero overflow in
+# 6 min.
+#
+# Each global route runs in a process of its own, from a saved database. A
+# second route in one session, incremental or full, after repair and
+# legalization ran for 35 to over 70 minutes in the maze router without ending
+# (r09, r10, r11), while the first route of each session ended in 6 to 9
+# minutes.
+proc route_globally {report} {
     set_global_routing_layer_adjustment M2-M5 0.10
     set_global_routing_layer_adjustment M6-M7 0.0
     pin_access
-    global_route -congestion_report_file $reports/6_1_grt_congestion.rpt -allow_congestion -verbose
+    global_route -congestion_report_file $report -allow_congestion -verbose
+    overflow_count $report
+}
 
-    set overflow [overflow_count $reports/6_1_grt_congestion.rpt]
+if {$step eq "repair"} {
+
+    set overflow [route_globally $reports/6_1_repair_congestion.rpt]
     estimate_parasitics -global_routing
     write_report 6_1_grt_before_repair.rpt {
         report_tns
@@ -104,21 +124,30 @@ if {$step eq "global"} {
         report_checks -path_delay max -fields {slew cap fanout} -digits 1
     }
     if {$overflow} {
-        write_db $results/6_1_grt-failed.odb
-        utl::error FLW 711 "global route left $overflow congested cells, see reports/6_1_grt_congestion.rpt"
+        write_db $results/6_1_repair-failed.odb
+        utl::error FLW 711 "global route left $overflow congested cells, see reports/6_1_repair_congestion.rpt"
     }
 
     # -------------------------------------------------------------------------
     # Repair on routed wires
     # -------------------------------------------------------------------------
+    # Repair reroutes the nets that it changes; the cells that it adds join
+    # their regions and are legalized, and the next step routes the whole top
+    # again in a session of its own.
     set_placement_padding -global -left 0 -right 0
     repair_design
-    set overflow [reroute_repairs $reports/6_1_grt_congestion_design.rpt]
-
     estimate_parasitics -global_routing
     unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
     repair_timing -setup -hold -setup_margin 10 -hold_margin 5 -repair_tns 100 -verbose
-    incr overflow [reroute_repairs $reports/6_1_grt_congestion_timing.rpt]
+    join_regions
+    detailed_placement
+    check_placement -verbose
+    report_design_area
+    write_db $results/6_1_repair.odb
+
+} elseif {$step eq "global"} {
+
+    set overflow [route_globally $reports/6_1_grt_congestion.rpt]
 
     # -------------------------------------------------------------------------
     # Reports
@@ -133,13 +162,14 @@ if {$step eq "global"} {
         report_check_types -max_slew -max_capacitance -max_fanout -violators
         report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
         report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+        report_checks -path_delay min -to $partition_inputs -group_path_count 10 -endpoint_path_count 1 -format end
         report_checks -path_delay max -fields {slew cap fanout} -digits 1
         report_checks -path_delay min -fields {slew cap fanout} -digits 1
     }
     report_design_area
 
     # Detailed routing starts only near closure: a miss beyond 20 ps of setup
-    # or 5 ps of hold goes back to the tree stage.
+    # or 5 ps of hold goes back to the repair step.
     lassign [worst_slacks] setup_slack hold_slack
     utl::info FLW 712 [format "global route: overflow %d, setup %.1f ps, hold %.1f ps" \
         $overflow $setup_slack $hold_slack]
@@ -150,50 +180,6 @@ if {$step eq "global"} {
     write_db $results/6_1_grt.odb
 
 } else {
-
-    # -------------------------------------------------------------------------
-    # Hold margin at the partitions' inputs
-    # -------------------------------------------------------------------------
-    # The partition's views model its clock pin with no input slew; the top's
-    # tree gives those pins about 11 ps at SS (r10 tree database), which adds
-    # about 2 ps of clock latency inside the partition at FF (7 ps for 40 ps
-    # of slew, partition alone with sign-off parasitics). Hold checks at the
-    # partition clock pins take 10 ps more uncertainty here. This margin only
-    # tightens the checks and is the flow's alone.
-    set partition_clock_pins {}
-    set partition_inputs     {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "ec_cluster"} continue
-        lappend partition_clock_pins [get_pins [$inst getName]/clk]
-        foreach pin [get_pins [$inst getName]/*] {
-            if {[get_property $pin direction] eq "input"} { lappend partition_inputs $pin }
-        }
-    }
-    if {[llength $partition_clock_pins] != 4} {
-        utl::error FLW 715 "found [llength $partition_clock_pins] partition clock pins, not 4"
-    }
-    set_clock_uncertainty -hold 20 $partition_clock_pins
-
-    estimate_parasitics -global_routing
-    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
-    repair_timing -hold -hold_margin 5 -verbose
-    set overflow [reroute_repairs $reports/6_route_congestion_hold.rpt]
-    if {$overflow} {
-        write_db $results/6_route-failed.odb
-        utl::error FLW 716 "global route after the hold margin left $overflow congested cells"
-    }
-
-    estimate_parasitics -global_routing
-    write_report 6_route_hold.rpt {
-        report_tns
-        report_wns
-        report_worst_slack -max
-        report_worst_slack -min
-        report_checks -path_delay min -to $partition_inputs -group_path_count 10 -endpoint_path_count 1 -format end
-        report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
-    }
-    lassign [worst_slacks] setup_slack hold_slack
-    utl::info FLW 717 [format "hold margin: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
     # -------------------------------------------------------------------------
     # Fill
