@@ -67,8 +67,8 @@ ci-flow:
 
 ci-early:
 	$(call ci_step,cluster_early,signoff run signoff/ec_cluster.toml --early $(CLUSTER_BUILD)/4_1_global_place.odb --out $(CI_BUILD)/early_cluster)
-	$(call ci_step,farm_early,$(MAKE) --no-print-directory cluster-views farm-global-place && signoff run signoff/ec_farm.toml --early $(FARM_BUILD)/4_1_global_place.odb --out $(CI_BUILD)/early_farm)
-	$(call ci_step,farm_floorplan,$(MAKE) --no-print-directory farm-place && python3 scripts/check_floorplan_top.py $(FARM_BUILD)/4_place.odb)
+	$(call ci_step,farm_early,$(MAKE) --no-print-directory cluster-views && $(MAKE) --no-print-directory farm-global-place FARM_VIEWS=$(CLUSTER_BUILD)/place_views && signoff run signoff/ec_farm.toml --early $(FARM_BUILD)/4_1_global_place.odb -D views=$(CLUSTER_BUILD)/place_views --out $(CI_BUILD)/early_farm)
+	$(call ci_step,farm_floorplan,$(MAKE) --no-print-directory farm-place FARM_VIEWS=$(CLUSTER_BUILD)/place_views && python3 scripts/check_floorplan_top.py $(FARM_BUILD)/4_place.odb)
 
 ci-report:
 	@passed=0; failed=0; \

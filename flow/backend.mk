@@ -56,6 +56,10 @@ $(CLUSTER_BUILD)/views_final.done: $(CLUSTER_BUILD)/views_final.hash
 	  $(call cluster_stage,views.tcl,7_views_$(corner)) &&) true
 	touch $@
 
+# The top reads these files, which only the final views make.
+$(CLUSTER_BUILD)/ec_cluster.lef $(foreach corner,$(CLUSTER_VIEW_CORNERS),$(CLUSTER_BUILD)/ec_cluster_$(corner).lib): $(CLUSTER_BUILD)/views_final.done
+	test -s $@
+
 # ------------------------------------------------------------------------------
 # ec_cluster targets
 # ------------------------------------------------------------------------------

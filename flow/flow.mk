@@ -123,10 +123,14 @@ CLUSTER_VIEW_CORNERS := slow typical fast
 $(CLUSTER_BUILD)/abstract.hash: $(CLUSTER_BUILD)/4_place.odb flow-always
 	$(call content_stamp,$@,$< $(CLUSTER_SCRIPTS)/abstract.tcl $(CLUSTER_LOAD),$(NUM_CORES))
 
-$(CLUSTER_BUILD)/ec_cluster_%.lib: $(CLUSTER_BUILD)/abstract.hash
+# The placement views live in a folder of their own; the final views, which
+# the top's back-end reads, are written beside the final database (backend.mk).
+CLUSTER_PLACE_VIEWS := $(CLUSTER_BUILD)/place_views
+
+$(CLUSTER_PLACE_VIEWS)/ec_cluster_%.lib: $(CLUSTER_BUILD)/abstract.hash
 	CLUSTER_CORNERS=$* $(call cluster_stage,abstract.tcl,5_abstract_$*)
 
-$(CLUSTER_BUILD)/ec_cluster.lef: $(CLUSTER_BUILD)/ec_cluster_slow.lib
+$(CLUSTER_PLACE_VIEWS)/ec_cluster.lef: $(CLUSTER_PLACE_VIEWS)/ec_cluster_slow.lib
 
 # ------------------------------------------------------------------------------
 # ec_cluster targets
@@ -139,7 +143,7 @@ cluster-floorplan:    $(CLUSTER_BUILD)/2_floorplan.odb
 cluster-pdn:          $(CLUSTER_BUILD)/3_pdn.odb
 cluster-global-place: $(CLUSTER_BUILD)/4_1_global_place.odb
 cluster-place:        $(CLUSTER_BUILD)/4_place.odb
-cluster-views:        $(CLUSTER_BUILD)/ec_cluster.lef $(foreach corner,$(CLUSTER_VIEW_CORNERS),$(CLUSTER_BUILD)/ec_cluster_$(corner).lib)
+cluster-views:        $(CLUSTER_PLACE_VIEWS)/ec_cluster.lef $(foreach corner,$(CLUSTER_VIEW_CORNERS),$(CLUSTER_PLACE_VIEWS)/ec_cluster_$(corner).lib)
 
 # Floorplan and scan rules, on the legal placement or, in CI, on the global one
 CLUSTER_CHECK = $(OPENROAD) -python -no_init -no_splash -exit scripts/check_floorplan.py \

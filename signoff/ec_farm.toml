@@ -5,6 +5,11 @@
 include = ["signoff/ec_farm.limits.toml", "signoff/ec_farm_power.toml"]
 design  = "designs/ec_farm.json"
 
+# The partition's views: its final views beside its final database. An early
+# run before the partition is routed passes -D views=build/ec_cluster/place_views.
+[vars]
+views = "build/ec_cluster"
+
 [files]
 synth = "build/ec_farm/1_2_yosys.v"
 odb   = "build/ec_farm/6_final.odb"
@@ -34,9 +39,9 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "ec_cluster"
-lef  = "build/ec_cluster/ec_cluster.lef"
+lef  = "$views/ec_cluster.lef"
 gds  = "build/ec_cluster/6_final.gds"
-lib  = { slow = "build/ec_cluster/ec_cluster_slow.lib", typical = "build/ec_cluster/ec_cluster_typical.lib", fast = "build/ec_cluster/ec_cluster_fast.lib" }
+lib  = { slow = "$views/ec_cluster_slow.lib", typical = "$views/ec_cluster_typical.lib", fast = "$views/ec_cluster_fast.lib" }
 
 # Scan
 [[inserted]]

@@ -19,13 +19,16 @@ close $copy
 load_stage 4_place.odb 5_views_$corner
 
 # Placed wires, ideal clock: the clock latency of the routed block is not in
-# these views yet.
+# these views yet. They go to a folder of their own, so that they never stand
+# in for the final views, which views.tcl writes beside the final database.
+set folder $::env(CLUSTER_BUILD)/place_views
+file mkdir $folder
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ec_cluster_$corner -cell_name ec_cluster \
-  $::env(CLUSTER_BUILD)/ec_cluster_$corner.lib
+  $folder/ec_cluster_$corner.lib
 
 # One abstract for all corners, written with the slow view
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(CLUSTER_BUILD)/ec_cluster.lef
+  write_abstract_lef -bloat_occupied_layers $folder/ec_cluster.lef
 }
