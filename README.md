@@ -106,8 +106,9 @@ constraint, SRAM and supply checks, the floorplan rules, and `signoff run
 | `make reset-xsim` | four-state reset simulation of the RTL |
 | `make scan-shift NETLIST=... CHAINS=...` | shift simulation through every scan chain |
 | `make cluster-route` | partition through clock tree, routing, final database and GDS |
-| `make cluster-views-final` | partition LEF and Liberty from the routed database, one corner a session |
-| `make farm-cts`, `make farm-global-route`, `make farm-route` | top through its clock tree, global route, and detailed route with its GDS |
+| `make cluster-views` | partition LEF and Liberty from the placed database, ideal clock, in `build/ec_cluster/place_views` (for the top's early runs) |
+| `make cluster-views-final` | partition LEF and Liberty from the routed database and sign-off's extraction of it, one corner a session, beside the final database |
+| `make farm-cts`, `make farm-repair`, `make farm-global-route`, `make farm-route` | top through its clock tree, repair on its first global route, a global route of the repaired top in a session of its own, and detailed route with its GDS |
 | `make farm-power-sources` | bump feed points for the top's sign-off, from its power grid stage |
 | `make flat-timing`, `make lane-latency`, `make own-figures` | flat timing across levels, per-lane latencies, and the layout figures that sign-off leaves out |
 | `make signoff` | every level from RTL to GDS, `signoff run` on both, then the checks above and the hand-off views |
