@@ -30,4 +30,8 @@ r09   ec_farm    global route           -84.4      -6,301.9 -80.0    0          
 r10   ec_farm    global route, 0.10     +14.6      0        +0.4     0          n/a    n/a     n/a        894950e  ``r10_farm_route.rst``
 r10   ec_farm    detailed route, pass 1 +13.8      0        +1.0     0          36,920 n/a     n/a        91aea29  ``r10_farm_route.rst``
 r10   ec_farm    global route, SRAM on  +10.7      0        +5.0     0          n/a    n/a     n/a        2a8284d  ``r10_farm_route.rst``
+r11   ec_cluster sign-off, PASS, again  +30.3      0        +0.6     0          0      30,320  4,563      42040a7  ``r11_farm_rebuild.rst``
+r11   ec_farm    tree, final views      +17.3      0        +1.9     n/a        n/a    n/a     n/a        79741f1  ``r11_farm_rebuild.rst``
+r11   ec_farm    repair, first route    +10.2      n/a      +5.0     0          n/a    n/a     n/a        8f89331  ``r11_farm_rebuild.rst``
+r11   ec_farm    global route, new      -25.2      -675.2   -16.1    0          n/a    n/a     n/a        8f89331  ``r11_farm_rebuild.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================
