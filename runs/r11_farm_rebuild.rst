@@ -145,3 +145,16 @@ fillers removed and placed again, ``global_route -start_incremental`` and
 assignment of the whole partition and had not started its first pass after
 9 minutes; the trial was stopped. An ECO that reroutes only the repaired
 nets is not yet in the flow.
+
+Own figures on the global-route database
+========================================
+
+``make own-figures FIGURES_TOP=build/ec_farm/6_1_grt.odb`` (placement
+parasitics for the top, the routed partition extracted): 31 passed, 3
+failed. SLVT share 21.5% at the top, 9.2% in the partition and 12.5% in all;
+partition utilization 54.0%; spine 9.990 um and channels 9.720 um. The
+registers of all four partitions lie within 50.7 ps of the registers' mean
+at every corner (u_cluster_nw was up to 99.7 ps late on the r09 tree with
+the earlier views). The three failures are the top's 463 clk port
+registers, 559.1 to 709.4 ps at SS against a mean of 596.4 ps (113.0 ps
+off; 96.6 ps at TT, 88.1 ps at FF), against 62.5 ps.

@@ -22,28 +22,31 @@ lanes in all).
 Both levels have full RTL, a self-checking testbench, Murphi protocol models
 and their own flows, and CI runs the function and placement checks of both
 (`make ci`: 11 passed, 0 failed in 17 minutes from a clean clone with an
-empty HOME at commit 325d921). RTL is frozen at commit d5736a0 (see below).
+empty HOME at commit 79741f1). RTL is frozen at commit d5736a0 (see below).
 
-The partition `ec_cluster` is routed and signed off: `signoff run
-signoff/ec_cluster.toml` ends in `SIGNOFF PASS ec_cluster: 27 passed` on the
-routed database of back-end run 4, and its figures are in
-`runs/signoff.csv` (record r07). Its final views for the top were written
-from that database, one corner a session.
+The partition `ec_cluster` is routed and signed off. Rebuilt from an empty
+build folder (r11), `signoff run signoff/ec_cluster.toml` ends in `SIGNOFF
+PASS ec_cluster: 28 passed`, and its record check finds every figure of
+`runs/signoff.csv` again (first signed off in r07). Its final views for the
+top are timed with sign-off's own extraction of the final database, one
+corner a session (r11).
 
-The top `ec_farm` is not signed off and not yet routed in detail. It has
-been synthesized on the partition's final views, placed, and taken through
-its clock tree and global route. Global routing on M2 to M7 now reaches
-zero overflow in minutes, with a tenth of M2 to M5 in reserve, and repair
-after it ended at setup +14.6 ps and hold +0.4 ps with global-route
-parasitics (r10). The first detailed route stopped after its first pass on
-the queue SRAM's off-track pins (r10); the floorplan now puts those pins on
-the M4 tracks. The top's flow was run again from its floorplan and reached
-repair after global route (setup +10.7 ps, hold +5.0 ps), but its last
-incremental global route ran for over 70 minutes without ending and the run
-was stopped (r10). The top's GDS, its whole sign-off run, the hand-off views
-(`make handoff`) and `make signoff` from a clean checkout are open. Records
-r06 and r08 to r10 trace the congestion at the spine and the fixes made so
-far. The open items, each with its figure, stand in `signoff/pending`.
+The top `ec_farm` is not signed off and not yet routed in detail. Rebuilt
+from an empty build folder on the final views (r11), it was synthesized,
+placed and given its clock tree (setup +17.3 ps, hold +1.9 ps). Each global
+route now runs in a session of its own: the first, with repair on its wires,
+reached zero overflow in 22 minutes and repair ended at setup +10.2 ps and
+hold +5.0 ps; the second, of the repaired top, reached zero overflow in 25
+minutes but routed the clock nets again, which moved setup to -25.2 ps and
+hold to -16.1 ps (global-route parasitics). Detailed routing of the top then
+left 33,896 violations after its first pass and 12,163 after its third,
+mostly on M2 to M4, with the standard cells at 90% utilization after the
+hold repair; the run was stopped before it ended (r11). The top's GDS,
+its whole sign-off run, an ECO stage on the routed database, the hand-off
+views (`make handoff`) and `make signoff` from a clean checkout are open.
+Records r06 and r08 to r11 trace the congestion at the spine and the fixes
+made so far. The open items, each with its figure, stand in
+`signoff/pending`.
 
 ![Routed partition](runs/ec_cluster_route.png)
 
@@ -62,7 +65,7 @@ that gave it; runs are recorded in `runs/`.
 
 | Target | Bound | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, func, SS, 5% OCV | 1.25 ns | partition signed off: setup +30.3 ps SS, hold +0.6 ps FF; top after global route and repair +14.6 / +0.4 ps (flow corners, global-route parasitics) | r07 (dbdc650), r10 (894950e) | partition met; top open |
+| Core clock, func, SS, 5% OCV | 1.25 ns | partition signed off: setup +30.3 ps SS, hold +0.6 ps FF; top after repair on its first global route +10.2 / +5.0 ps, after the second global route -25.2 / -16.1 ps (flow corners, global-route parasitics) | r07 (dbdc650), r11 (42040a7, 8f89331) | partition met; top open |
 | AXI4-Lite clock | 2.5 ns, edge-aligned | top after its tree: cfg_clk registers' mean 620.1 ps against 624.1 ps for clk in the north band | r09 (82824e7) | open |
 | Flat timing across levels | slack not negative | top's r09 tree database with placement parasitics and the routed partition: func setup +3.8 ps SS, hold -13.6 ps SS and -30.2 ps FF, 10 of 88 rows failing, all into the partitions | `make flat-timing FLAT_TOP=build/ec_farm/5_cts.odb`, r10 (e698cf6) | open: the top's final netlist is missing |
 | Sustained workload | at least 93.75% of lane-cycles | 99.92% | bench test=workload at d5736a0 | met in RTL simulation |
@@ -70,15 +73,15 @@ that gave it; runs are recorded in `runs/`.
 | Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency`: RTL at d5736a0; top's tree netlist (r09, 82824e7) with the routed partition | met; top's final netlist open |
 | Credit latency, every lane | at most 5 cycles, equal | 4 on all 12 lanes | same | same |
 | Bitstream latency, every lane | at most 6 cycles, equal | 5 on all 12 lanes | same | same |
-| SLVT share | at most 28% | partition 9.2% (routed), top 21.7% (tree), farm 12.5% | `make own-figures` on r07 (dbdc650) and r09 (82824e7) | open until the top is final |
+| SLVT share | at most 28% | partition 9.2% (routed), top 21.5% (global route), farm 12.5% | `make own-figures` on r11 (8f89331) | open until the top is final |
 | Partition starting utilization | 54% | 54.0% | own figures, r07 (dbdc650) | met |
 | Spine and channel | at most 10 um | 9.99 and 9.72 um | own figures, r09 (82824e7) | met |
-| Skew at port registers | 5% of the period | partition met; top: 45 of 462 port registers up to 92.1 ps after the mean at SS (first route's filled database, global-route parasitics); u_cluster_nw's registers up to 99.7 ps late (r09 tree) | own query and own figures, r10 (894950e, e698cf6) | open |
+| Skew at port registers | 5% of the period | partition met; top: 463 clk port registers 559.1 to 709.4 ps against a mean of 596.4 ps at SS, 113.0 ps off; the partitions' registers within 50.7 ps of the mean at every corner | own figures on the r11 global-route database, placement parasitics (8f89331) | open |
 | Static IR drop | 3% per rail (0.5% + 2.5%) | partition 0.19% at TT | r07 (dbdc650) | partition met; top open |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 20, partition 26 and 18 | CI at 12f90e7, r07 (dbdc650) | met |
 | Coverage | 90% lines and branches | top 99.35% and 98.96%, partition 98.92% and 98.57% | signoff coverage at d5736a0, r07 (dbdc650) | met |
 | Synthesized size | 1.5 x the planned cells | partition 28,780 of 72,000, top 36,623 of 45,000 | signoff size at d5736a0 | met |
-| Cells as placed | about 111,000 | partition 30,320 routed; top 43,268 after its tree; 4 x 30,320 + 43,268 = 164,548 | r07 (dbdc650), r09 (82824e7) | over the estimate at LANES = 3, the nearer size |
+| Cells as placed | about 111,000 | partition 30,320 routed; top 43,882 after repair on its global route; 4 x 30,320 + 43,882 = 165,162 | r07 (dbdc650), own figures on r11 (8f89331) | over the estimate at LANES = 3, the nearer size |
 
 ## Use
 
