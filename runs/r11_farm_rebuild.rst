@@ -158,3 +158,12 @@ at every corner (u_cluster_nw was up to 99.7 ps late on the r09 tree with
 the earlier views). The three failures are the top's 463 clk port
 registers, 559.1 to 709.4 ps at SS against a mean of 596.4 ps (113.0 ps
 off; 96.6 ps at TT, 88.1 ps at FF), against 62.5 ps.
+
+Picture
+=======
+
+``ec_farm_r11_grt.png`` is the global step's database (``6_1_grt.odb``),
+written to DEF by OpenROAD and drawn by ``scripts/layout_png.py`` with the
+platform's LEF and the partition's final abstract: the bands and the spine
+are full of cells, the partitions under the grid, the queue SRAM in the
+south-east corner.
