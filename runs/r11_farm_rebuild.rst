@@ -167,3 +167,32 @@ written to DEF by OpenROAD and drawn by ``scripts/layout_png.py`` with the
 platform's LEF and the partition's final abstract: the bands and the spine
 are full of cells, the partitions under the grid, the queue SRAM in the
 south-east corner.
+
+Top: detailed route
+===================
+
+The detail step filled the rows and routed with eight threads from the
+global step's database (commit 8f89331). Violations after each pass, from
+``6_route.log``:
+
+===== ============ ============================================
+Pass  Violations   Note
+===== ============ ============================================
+1     33,896       about 27 minutes
+2     12,952       about 20 minutes
+3     12,163
+4     6,247
+5     5,057
+6     4,523        2 h after the start of routing
+===== ============ ============================================
+
+After the third pass the markers lay on M2 to M4 for the most part:
+end-of-line keep-out (2,853 on M2, 1,438 on M3, 940 on M4), shorts (941 on
+M2, 1,135 on M3) and metal spacing (1,077 on M3). The cells of the bands and
+the spine stand at 90% utilization after the tree stage's 4,183 and the
+repair's 613 hold buffers, so pin access on the low layers has little room.
+The run was stopped in its seventh pass, before it ended; the top has no
+routed database from this record. The next run should lower that density
+first: balance the clock gates' subtrees against the ungated tree, which
+removes most of the scan-input hold misses, and revisit the padding of
+``scan_en``.

@@ -21,8 +21,8 @@ lanes in all).
 
 Both levels have full RTL, a self-checking testbench, Murphi protocol models
 and their own flows, and CI runs the function and placement checks of both
-(`make ci`: 11 passed, 0 failed in 17 minutes from a clean clone with an
-empty HOME at commit 79741f1). RTL is frozen at commit d5736a0 (see below).
+(`make ci`: 11 passed, 0 failed in 16 minutes from a clean clone with an
+empty HOME at commit 147cd60). RTL is frozen at commit d5736a0 (see below).
 
 The partition `ec_cluster` is routed and signed off. Rebuilt from an empty
 build folder (r11), `signoff run signoff/ec_cluster.toml` ends in `SIGNOFF
@@ -39,7 +39,7 @@ reached zero overflow in 22 minutes and repair ended at setup +10.2 ps and
 hold +5.0 ps; the second, of the repaired top, reached zero overflow in 25
 minutes but routed the clock nets again, which moved setup to -25.2 ps and
 hold to -16.1 ps (global-route parasitics). Detailed routing of the top then
-left 33,896 violations after its first pass and 12,163 after its third,
+left 33,896 violations after its first pass and 4,523 after its sixth (2 h),
 mostly on M2 to M4, with the standard cells at 90% utilization after the
 hold repair; the run was stopped before it ended (r11). The top's GDS,
 its whole sign-off run, an ECO stage on the routed database, the hand-off
