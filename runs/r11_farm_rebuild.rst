@@ -178,7 +178,7 @@ global step's database (commit 8f89331). Violations after each pass, from
 ===== ============ ============================================
 Pass  Violations   Note
 ===== ============ ============================================
-1     33,896       about 27 minutes
+1     33,896       about 33 minutes, pin access included
 2     12,952       about 20 minutes
 3     12,163
 4     6,247
