@@ -34,4 +34,5 @@ r11   ec_cluster sign-off, PASS, again  +30.3      0        +0.6     0          
 r11   ec_farm    tree, final views      +17.3      0        +1.9     n/a        n/a    n/a     n/a        79741f1  ``r11_farm_rebuild.rst``
 r11   ec_farm    repair, first route    +10.2      n/a      +5.0     0          n/a    n/a     n/a        8f89331  ``r11_farm_rebuild.rst``
 r11   ec_farm    global route, new      -25.2      -675.2   -16.1    0          n/a    n/a     n/a        8f89331  ``r11_farm_rebuild.rst``
+r11   ec_farm    detailed route, pass 6 n/a        n/a      n/a      0          4,523  n/a     n/a        8f89331  ``r11_farm_rebuild.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================

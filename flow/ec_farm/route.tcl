@@ -172,8 +172,9 @@ if {$step eq "repair"} {
     # or 20 ps of hold goes back to the repair step. This route moves the
     # clock nets, and with them the slack, against the routes that repair
     # saw: repair ended at setup +10.2 ps and hold +5.0 ps, and this route
-    # read -25.2 ps and -16.1 ps on the same database (r11). The ECO stage on
-    # the routed database repairs what is left.
+    # read -25.2 ps and -16.1 ps on the same database (r11). The flow has no
+    # ECO stage on the routed database yet, so what is left stands as a
+    # sign-off miss.
     lassign [worst_slacks] setup_slack hold_slack
     utl::info FLW 712 [format "global route: overflow %d, setup %.1f ps, hold %.1f ps" \
         $overflow $setup_slack $hold_slack]

@@ -15,7 +15,7 @@ north and south bands and the tile queue SRAM, and the partition
 `ec_cluster`, which holds `LANES` = 3 lanes and is placed four times (12
 lanes in all).
 
-![Top after its clock tree, partitions under the grid](runs/ec_farm_cts.png)
+![Top after its global route, partitions under the grid (r11)](runs/ec_farm_r11_grt.png)
 
 ## Status
 
