@@ -52,6 +52,7 @@ foreach group [$block getGroups] {
     puts [format "region %-10s %6d cells, %6.0f um2, %3.0f%% of its box" [$group getName] \
         [llength [$group getInsts]] $used [expr {100e6 * $used / ([$box getDX] * double([$box getDY]))}]]
 }
+region_profile spine
 
 report_design_area
 report_worst_slack -max

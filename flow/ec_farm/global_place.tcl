@@ -60,6 +60,14 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 }
 join_regions
 
+# Repair's repeaters and larger cells land where the spine's cells already
+# stand. Placed so, the spine's 20 um stretches by the north partitions' pins
+# were 88 to 90% full after repair and legalization, and its ends 10 to 22%,
+# on a spine 64% full as a whole (scratch trial on the r12 placement). The
+# placer therefore spreads the cells again from where they stand, to a
+# density above the spine's fill, which gave 61 to 77% in every stretch.
+global_placement -skip_initial_place -routability_driven -density 0.70
+
 estimate_parasitics -placement
 repair_timing -setup
 join_regions

@@ -29,3 +29,31 @@ proc join_regions {} {
     }
     puts "regions: $joined new cells joined"
 }
+
+# Cell area of a region's box in stretches of 20 um along its length, in
+# percent of the stretch's rows, for the spine's density report.
+proc region_profile {name} {
+    set block [ord::get_db_block]
+    set region [$block findRegion $name]
+    set box [lindex [$region getBoundaries] 0]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set step [expr {20 * $dbu}]
+    array set area {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isCoreAutoPlaceable]} continue
+        lassign [$inst getLocation] x y
+        if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+        set stretch [expr {($y - [$box yMin]) / $step}]
+        set area($stretch) [expr {[info exists area($stretch)] ? $area($stretch) : 0.0}]
+        set area($stretch) [expr {$area($stretch) + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set line "region $name, percent of each 20 um stretch from its south end:"
+    for {set stretch 0} {[$box yMin] + $stretch * $step < [$box yMax]} {incr stretch} {
+        set low  [expr {[$box yMin] + $stretch * $step}]
+        set high [expr {min($low + $step, [$box yMax])}]
+        set used [expr {[info exists area($stretch)] ? $area($stretch) : 0.0}]
+        append line [format " %.0f" [expr {100 * $used / ([$box getDX] * double($high - $low))}]]
+    }
+    puts $line
+}
