@@ -46,6 +46,10 @@ set_thread_count 4
 
 set block [ord::get_db_block]
 
+# The global router writes its congestion report only when congestion
+# remains, so no report after a route means no overflow. Each route first
+# deletes the report of an earlier run: r13's global step counted the four
+# congested cells of r12's report in a route that had ended with none.
 proc overflow_count {file} {
     if {![file exists $file]} {
         return 0
@@ -107,6 +111,7 @@ proc route_globally {report} {
     set_global_routing_layer_adjustment M2-M5 0.10
     set_global_routing_layer_adjustment M6-M7 0.0
     pin_access
+    file delete -force $report
     global_route -congestion_report_file $report -allow_congestion -verbose
     overflow_count $report
 }
@@ -211,12 +216,17 @@ if {$step eq "repair"} {
     # Eight threads, as the partition's routing uses; the result depends on
     # the count.
     set_thread_count 8
-    # The layers are those that layers.tcl sets: signals on M2 to M7.
+    # The layers are those that layers.tcl sets: signals on M2 to M7. The
+    # router writes its report, empty when clean, at the end of every run.
+    file delete -force $reports/6_route_drc.rpt
     detailed_route \
         -output_drc           $reports/6_route_drc.rpt \
         -droute_end_iter      40 \
         -verbose              1
 
+    if {![file exists $reports/6_route_drc.rpt]} {
+        utl::error FLW 716 "detailed route wrote no report reports/6_route_drc.rpt"
+    }
     set markers [overflow_count $reports/6_route_drc.rpt]
     if {$markers} {
         write_db $results/6_route-failed.odb
