@@ -15,7 +15,11 @@ FARM_ROUTE_INPUTS        = $(FARM_BUILD)/6_1_grt.odb $(FARM_FLOW)/route.tcl $(FA
 $(eval $(call farm_fingerprint,cts,$(FARM_CTS_INPUTS)))
 $(eval $(call farm_fingerprint,repair,$(FARM_REPAIR_INPUTS)))
 $(eval $(call farm_fingerprint,global_route,$(FARM_GLOBAL_ROUTE_INPUTS)))
+FARM_ECO_INPUTS          = $(FARM_BUILD)/6_route.odb $(FARM_FLOW)/eco.tcl $(FARM_FLOW)/final_outputs.tcl \
+                           $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
+                           $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
 $(eval $(call farm_fingerprint,route,$(FARM_ROUTE_INPUTS)))
+$(eval $(call farm_fingerprint,eco,$(FARM_ECO_INPUTS)))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -35,15 +39,21 @@ $(FARM_BUILD)/6_1_grt.odb: $(FARM_BUILD)/global_route.sha256
 $(FARM_BUILD)/6_route.odb: $(FARM_BUILD)/route.sha256
 	$(FARM_ORFS) FARM_ROUTE_STEP=detail RUN_SCRIPT=$(FARM_FLOW)/route.tcl RUN_LOG_NAME_STEM=6_route run
 
+# The ECO repairs the routed top's timing on its own extraction and rewrites
+# the final database, DEF, netlist and GDS.
+$(FARM_BUILD)/6_eco.odb: $(FARM_BUILD)/eco.sha256
+	$(FARM_ORFS) RUN_SCRIPT=$(FARM_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-.PHONY: farm-cts farm-repair farm-global-route farm-route
+.PHONY: farm-cts farm-repair farm-global-route farm-route farm-eco
 
 farm-cts:          $(FARM_BUILD)/5_cts.odb
 farm-repair:       $(FARM_BUILD)/6_1_repair.odb
 farm-global-route: $(FARM_BUILD)/6_1_grt.odb
 farm-route:        $(FARM_BUILD)/6_route.odb
+farm-eco:          $(FARM_BUILD)/6_eco.odb
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -55,7 +65,7 @@ FARM_SIGNOFF      ?= build/signoff/ec_farm
 FARM_VIEW_CORNERS := slow typical fast
 farm_view_spef     = $(abspath $(FARM_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)).spef)
 
-$(FARM_BUILD)/views.done: $(FARM_BUILD)/6_route.odb $(FARM_FLOW)/views.tcl $(FARM_SDC) \
+$(FARM_BUILD)/views.done: $(FARM_BUILD)/6_eco.odb $(FARM_FLOW)/views.tcl $(FARM_SDC) \
                           $(addprefix $(FARM_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef)
 	$(foreach corner,$(FARM_VIEW_CORNERS),$(FARM_ORFS) FARM_VIEW_CORNER=$(corner) FARM_VIEW_SPEF=$(call farm_view_spef,$(corner)) \
 	  RUN_SCRIPT=$(FARM_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$(corner) run &&) true

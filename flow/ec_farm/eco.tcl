@@ -1,0 +1,221 @@
+# =============================================================================
+# eco.tcl  Timing repair on the routed top
+# =============================================================================
+
+# The routed top is timed with its own extraction at both flow corners. What
+# misses is repaired in place: new cells are legalized with every other cell
+# locked, only the nets whose pins changed lose their wires, and the router
+# routes those nets and mends what they disturb. The result is the final
+# database and its DEF, netlist and GDS.
+
+# -----------------------------------------------------------------------------
+# Corners, database and constraints
+# -----------------------------------------------------------------------------
+source $::env(PLATFORM_TCL)
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib [string map {_SS_ _FF_ _slow.lib _fast.lib} $::env(LIB_FILES)] {
+    read_liberty -corner fast $lib
+}
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set objects $::env(OBJECTS_DIR)
+file mkdir $reports $objects
+read_db $results/6_route.odb
+
+# As in the routing steps: the flow-only hold multicycle from scan_en to
+# cfg_clk counts cycles of the capturing cfg_clk, and the partitions' clock
+# pins take 10 ps more hold uncertainty for the slew that their views leave
+# out (see route.tcl).
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/layers.tcl
+source [file dirname [info script]]/regions.tcl
+source [file dirname [info script]]/final_outputs.tcl
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+set_thread_count 8
+
+set block [ord::get_db_block]
+set partition_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ec_cluster"} {
+        lappend partition_clock_pins [get_pins [$inst getName]/clk]
+    }
+}
+if {[llength $partition_clock_pins] != 4} {
+    utl::error FLW 901 "found [llength $partition_clock_pins] partition clock pins, not 4"
+}
+set_clock_uncertainty -hold 20 $partition_clock_pins
+
+proc write_report {name script} {
+    tee -quiet -file $::env(REPORTS_DIR)/$name [list uplevel #0 $script]
+}
+
+# Worst setup and hold slack in picoseconds over both corners
+proc worst_slacks {} {
+    list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+# The asap7 extraction rules have one corner; its SPEF is read for each
+# corner, since read once it serves the first corner only.
+proc extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OBJECTS_DIR)/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(OBJECTS_DIR)/$name.spef
+    }
+}
+
+proc timing_report {name} {
+    write_report $name {
+        report_tns
+        report_wns
+        report_worst_slack -max
+        report_worst_slack -min
+        report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+        report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+        report_checks -path_delay max -fields {slew cap fanout} -digits 1
+        report_checks -path_delay min -fields {slew cap fanout} -digits 1
+        report_check_types -max_slew -max_capacitance -violators
+    }
+}
+
+proc violation_count {file} {
+    if {![file exists $file]} {
+        utl::error FLW 902 "detailed route wrote no report $file"
+    }
+    set report [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    return $count
+}
+
+# -----------------------------------------------------------------------------
+# Timing of the routed top
+# -----------------------------------------------------------------------------
+extract 6_eco_before
+timing_report 6_eco_before.rpt
+lassign [worst_slacks] setup_before hold_before
+utl::info FLW 903 [format "routed top before the ECO: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# Every cell's master and place and every net's pins before the repair, to
+# find what it changed.
+set before_master [dict create]
+set before_place  [dict create]
+foreach inst [$block getInsts] {
+    dict set before_master [$inst getName] [[$inst getMaster] getName]
+    dict set before_place  [$inst getName] [$inst getLocation]
+}
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before_pins [$net getName] [net_pins $net]
+}
+
+# Buffer removal is left out: on a routed database with extracted
+# parasitics it stopped repair_timing with a segmentation fault in a scratch
+# trial (Resizer::stitchTrees, from UnbufferMove).
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
+join_regions
+
+# Only new and resized cells move: every other cell is locked while the
+# legalizer runs.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_master $name]} continue
+    if {[dict get $before_master $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set added [expr {[llength [$block getInsts]] - [dict size $before_master]}]
+
+# Decap cells carry M1 shapes, so the rows are filled again before routing.
+set fill {}
+foreach flavour {L R SL} {
+    foreach size {10 6 4 2 1} {
+        lappend fill DECAPx${size}_ASAP7_75t_$flavour
+    }
+    lappend fill FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fill
+global_connect
+check_placement -verbose
+
+# Nets whose pins changed, or whose cells moved or changed, lose their wires.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set cell [$inst getName]
+            if {![dict exists $before_master $cell]
+                || [dict get $before_master $cell] ne [[$inst getMaster] getName]
+                || [dict get $before_place $cell] ne [$inst getLocation]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted $changed
+}
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_master $name] && [dict get $before_master $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+utl::info FLW 904 "ECO: $added cells added, $resized resized, $rerouted nets to route again"
+file delete -force $reports/6_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+# -----------------------------------------------------------------------------
+# Route and check
+# -----------------------------------------------------------------------------
+file delete -force $reports/6_eco_drc.rpt
+detailed_route \
+    -output_drc      $reports/6_eco_drc.rpt \
+    -droute_end_iter 40 \
+    -verbose         1
+set markers [violation_count $reports/6_eco_drc.rpt]
+
+if {$markers} {
+    write_db $results/6_eco-failed.odb
+    utl::error FLW 905 "the ECO's detailed route left $markers violations, see reports/6_eco_drc.rpt"
+}
+
+extract 6_eco_after
+timing_report 6_eco_after.rpt
+lassign [worst_slacks] setup_after hold_after
+utl::info FLW 906 [format "routed top after the ECO: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+
+write_db $results/6_eco.odb
+write_final_outputs $results
