@@ -2,8 +2,8 @@
 # eco.tcl  Timing repair on the routed top
 # =============================================================================
 
-# The routed top is timed with its own extraction at both flow corners. What
-# misses is repaired in place: new cells are legalized with every other cell
+# The routed top is timed with its own extraction at both flow corners. Slew,
+# capacitance and timing misses are repaired in place: new cells are legalized with every other cell
 # locked, only the nets whose pins changed lose their wires, and the router
 # routes those nets and mends what they disturb. The result is the final
 # database and its DEF, netlist and GDS.
@@ -130,6 +130,12 @@ foreach net [$block getNets] {
 # trial (Resizer::stitchTrees, from UnbufferMove).
 remove_fillers
 global_route -start_incremental
+
+# Slew first: on the r13 routed top, sign-off's extraction found 330 pins
+# over the 320 ps slew limit at SS (up to 465 ps) and 96 at FF, which the
+# flow's estimates had not shown. The margins leave room for the difference
+# between this extraction and sign-off's.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 join_regions
 
@@ -149,7 +155,10 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-set added [expr {[llength [$block getInsts]] - [dict size $before_master]}]
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before_master [$inst getName]]} { incr added }
+}
 
 # Decap cells carry M1 shapes, so the rows are filled again before routing.
 set fill {}
