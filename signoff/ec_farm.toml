@@ -46,6 +46,19 @@ lib  = { slow = "$views/ec_cluster_slow.lib", typical = "$views/ec_cluster_typic
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_cluster_*/scan_in*"]
 stage  = "layout"
-reason = "flops are swapped to scan flops and stitched into chains after synthesis"
+reason = "flops are swapped to scan flops and stitched into chains after synthesis; each chain then runs through the top's own segment before it enters its partition, which rewires the partitions' scan inputs"
+
+# Constant outputs
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the AXI4-Lite slave answers only OKAY (0) or SLVERR (2) (ec_farm interface, section 6.1), so bit 0 of each response is always 0"
+
+# Unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]",
+          "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[3]"]
+reason = "at LANES = 3 no writable register has a bit above 23: LANE_MAP ignores the bits of lanes 12 to 15 on write (ec_farm interface, section 6.2), ERROR ends at bit 11 and SNAPSHOT uses bit 0, so the top byte of write data and its strobe have no load"
