@@ -40,4 +40,10 @@ r12   ec_farm    tree, north root       +14.5      0        -1.5     n/a        
 r12   ec_farm    repair, first route    +15.6      n/a      +5.0     0          n/a    n/a     n/a        cf87607  ``r12_farm_clock.rst``
 r12   ec_farm    global route, new      -0.2       -0.2     -19.4    5          n/a    n/a     n/a        cf87607  ``r12_farm_clock.rst``
 r12   ec_farm    detailed route, pass 1 n/a        n/a      n/a      5          35,112 n/a     n/a        cf87607  ``r12_farm_clock.rst``
+r13   ec_cluster sign-off, PASS, 1.6d   +30.3      0        +0.6     0          0      30,320  4,563      05eceff  ``r13_farm_spine.rst``
+r13   ec_farm    placement, respread    +1.1       0        n/a      n/a        n/a    39,987  6,211      8d2209b  ``r13_farm_spine.rst``
+r13   ec_farm    tree                   +13.6      0        +2.9     n/a        n/a    n/a     n/a        8d2209b  ``r13_farm_spine.rst``
+r13   ec_farm    global route           -12.1      n/a      -4.2     0          n/a    n/a     n/a        2bf9066  ``r13_farm_spine.rst``
+r13   ec_farm    detailed route         n/a        n/a      n/a      0          0      n/a     n/a        2bf9066  ``r13_farm_spine.rst``
+r13   ec_farm    sign-off, not passed   -14.8      -193.7   -16.9    0          0      43,713  7,016      ff6747d  ``r13_farm_spine.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================

@@ -15,7 +15,7 @@ north and south bands and the tile queue SRAM, and the partition
 `ec_cluster`, which holds `LANES` = 3 lanes and is placed four times (12
 lanes in all).
 
-![Top after its tree and repair, partitions under the grid (r12)](runs/ec_farm_r12_repair.png)
+![Top after detailed routing, partitions under the grid (r13)](runs/ec_farm_r13_route.png)
 
 ## Status
 
@@ -31,25 +31,27 @@ PASS ec_cluster: 28 passed`, and its record check finds every figure of
 top are timed with sign-off's own extraction of the final database, one
 corner a session (r11).
 
-The top `ec_farm` is not signed off and not yet routed in detail. Its
-clock tree was rebuilt in r12: the north band's registers, which the tree
-had clocked up to 121 ps late, now hang behind a root of their own, and the
-clock gates whose registers came early get delay buffers. The 463 clk port
-registers now lie within 35.3 ps of the registers' mean at SS (113.0 ps in
-r11), and all 34 own figures pass on the repaired database. The hold
-buffers stay about as many (4,240 after repair; 4,267 in r11). The global
-route of the repaired top, in a session of its own, ended after 50 extra
-iterations (1 h 20 min) with overflow in 4 cells at the spine's edges, and
-the flow's gate kept it from detailed routing (setup -0.2 ps, hold -19.4
-ps). r11's detailed route did not stall on the cells' overall density (its
-90% counted the partitions as cells): its violations lie in the spine
-(5,970 of 6,247 after four passes), whose cells fill 69% of its 9.1 um
-width, while the bands, at 55 to 60%, route almost clean. Lowering the
-spine's density is the next step. The top's GDS, its whole
-sign-off run, an ECO stage on the routed database, the hand-off views
-(`make handoff`) and `make signoff` from a clean checkout are open. Records
-r06 and r08 to r12 trace the congestion at the spine and the fixes made so
-far. The open items, each with its figure, stand in `signoff/pending`.
+The top `ec_farm` is routed in detail and not signed off (r13). Its detailed
+route had stalled in the spine (r10 to r12): after repair the spine's cells
+stood in stretches 88 to 98% full by the partitions' pins and 20 to 40% at
+its ends. The top's placement now spreads the cells again after repair
+(`global_placement -skip_initial_place`, density 0.70), which gave 52 to 77%
+in every 20 um stretch, and the router ended with zero violations after
+1 h 36 min on 8 threads. A whole `signoff run signoff/ec_farm.toml` on the
+routed top passes placement, macros, grid, routing, drc, lvs, power,
+clocks, corners, parasitics, crossings, gatesim, equiv and the rest, and
+leaves four checks open, each in `signoff/pending` with its figure: slack
+(setup -14.8 ps at SS, hold -16.9 ps at SS and -10.8 ps at FF), electrical
+(330 pins over the slew limit at SS), ir (4.77% on VDD against the top's
+2.5%) and rtl (1,376 register next states unmatched, with 183 registers
+left without a partner). The ECO stage that is to repair slack and slew on
+the routed database (`make farm-eco`) repairs, but its detailed route does
+not yet keep the existing wires, so it is not in the chain of `make
+signoff`; the drop needs a denser grid and so a new placement of the top.
+On the final netlists the lane latencies are 5, 4 and 5 cycles on all 12
+lanes, the four-state reset simulation passes, and 14 of the 16 scan chains
+shift exactly (chains 0 and 1 read 9 and 11 cycles short, cause not traced).
+Records r06 and r08 to r13 trace the spine's congestion and its fix.
 
 ![Routed partition](runs/ec_cluster_route.png)
 
@@ -68,23 +70,23 @@ that gave it; runs are recorded in `runs/`.
 
 | Target | Bound | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, func, SS, 5% OCV | 1.25 ns | partition signed off: setup +30.3 ps SS, hold +0.6 ps FF; top after its tree +14.5 / -1.5 ps, after repair on its first global route +15.6 / +5.0 ps, after the second global route -0.2 / -19.4 ps (flow corners, global-route parasitics) | r07 (dbdc650), r12 (cf87607) | partition met; top open |
-| AXI4-Lite clock | 2.5 ns, edge-aligned | top after its tree: cfg_clk registers' mean 787.0 ps against 782.9 ps for clk in the north band (25 delay buffers at the cfg_clk root) | r12 (cf87607) | open until the top is final |
-| Flat timing across levels | slack not negative | top's r09 tree database with placement parasitics and the routed partition: func setup +3.8 ps SS, hold -13.6 ps SS and -30.2 ps FF, 10 of 88 rows failing, all into the partitions | `make flat-timing FLAT_TOP=build/ec_farm/5_cts.odb`, r10 (e698cf6) | open: the top's final netlist is missing |
+| Core clock, func, SS, 5% OCV | 1.25 ns | partition signed off: setup +30.3 ps SS, hold +0.6 ps FF; routed top, sign-off's extraction: setup -14.8 ps SS (32 endpoints), hold -16.9 ps SS, -14.4 ps TT, -10.8 ps FF | r07 (dbdc650); r13 whole sign-off run of the top (layout at 2bf9066, run at ff6747d) | partition met; top open |
+| AXI4-Lite clock | 2.5 ns, edge-aligned | tree stage: cfg_clk registers' mean 787.1 ps against 772.0 ps for clk in the north band (25 delay buffers at the cfg_clk root); routed top: 99 cfg_clk port registers 746.9 to 755.6 ps at SS | r13 tree stage (8d2209b), own figures on the r13 final database | met on the routed top; sign-off's slack open |
+| Flat timing across levels | slack not negative | routed r13 top and partition, sign-off's netlists and SPEF: 77 of 88 rows pass; func setup -14.8 ps SS, hold -16.9 ps SS and -13.7 ps FF; 7 spine segment rows miss hold by 4.2 to 13.7 ps, every segment meets setup | `make flat-timing`, r13 (ff6747d) | open: the ECO stage does not route yet |
 | Sustained workload | at least 93.75% of lane-cycles | 99.92% | bench test=workload at d5736a0 | met in RTL simulation |
 | Tiles larger than the buffer | reported | 54.92% | bench test=large_tiles at d5736a0 | limit of the buffer (specification 7.1) |
-| Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency`: RTL at d5736a0; top's tree netlist (r09, 82824e7) with the routed partition | met; top's final netlist open |
-| Credit latency, every lane | at most 5 cycles, equal | 4 on all 12 lanes | same | same |
-| Bitstream latency, every lane | at most 6 cycles, equal | 5 on all 12 lanes | same | same |
-| SLVT share | at most 28% | partition 9.2% (routed), top 21.5% (repair database), farm 12.5% | `make own-figures` on r12 (cf87607) | open until the top is final |
+| Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r13 final netlists of both levels (42 passed); RTL at d5736a0 | met |
+| Credit latency, every lane | at most 5 cycles, equal | 4 on all 12 lanes | same | met |
+| Bitstream latency, every lane | at most 6 cycles, equal | 5 on all 12 lanes | same | met |
+| SLVT share | at most 28% | partition 9.2%, top 21.6%, farm 12.5% (routed databases) | `make own-figures` on r13 (ff6747d) | met |
 | Partition starting utilization | 54% | 54.0% | own figures, r07 (dbdc650) | met |
-| Spine and channel | at most 10 um | 9.99 and 9.72 um | own figures on r12 (cf87607) | met |
-| Skew at port registers | 5% of the period | partition met; top: 463 clk port registers 695.6 to 759.2 ps against a mean of 723.9 ps at SS, 35.3 ps off (25.5 ps TT, 21.5 ps FF); spine within 18.9 ps, partitions within 28.4 ps | own figures on the r12 repair database, placement parasitics (cf87607) | met before routing; open until the top is final |
-| Static IR drop | 3% per rail (0.5% + 2.5%) | partition 0.19% at TT | r07 (dbdc650) | partition met; top open |
+| Spine and channel | at most 10 um | 9.99 and 9.72 um | own figures on r13 (ff6747d) | met |
+| Skew at port registers | 5% of the period | partition met; routed top, sign-off's extraction: 463 clk port registers 671.0 to 714.2 ps against a mean of 701.7 ps at SS, 30.7 ps off (28.4 ps TT, 26.4 ps FF); spine within 19.4 ps, partitions within 43.4 ps | own figures on the r13 final database (ff6747d) | met |
+| Static IR drop | 3% per rail (0.5% + 2.5%) | partition 0.19% at TT; routed top 4.77% on VDD and 4.35% on VSS at 156 mW, against 2.5% | r07 (dbdc650); r13 whole sign-off run of the top | partition met; top open |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 20, partition 26 and 18 | CI at 12f90e7, r07 (dbdc650) | met |
 | Coverage | 90% lines and branches | top 99.35% and 98.96%, partition 98.92% and 98.57% | signoff coverage at d5736a0, r07 (dbdc650) | met |
 | Synthesized size | 1.5 x the planned cells | partition 28,780 of 72,000, top 36,623 of 45,000 | signoff size at d5736a0 | met |
-| Cells as placed | about 111,000 | partition 30,320 routed; top 43,882 after repair on its global route; 4 x 30,320 + 43,882 = 165,162 | r07 (dbdc650), own figures on r11 (8f89331) | over the estimate at LANES = 3, the nearer size |
+| Cells as placed | about 111,000 | partition 30,320 routed; top 43,713 routed; 4 x 30,320 + 43,713 = 164,993 | r07 (dbdc650), own figures on the r13 final database | over the estimate at LANES = 3, the nearer size |
 
 ## Use
 
@@ -115,10 +117,11 @@ constraint, SRAM and supply checks, the floorplan rules, and `signoff run
 | `make cluster-views` | partition LEF and Liberty from the placed database, ideal clock, in `build/ec_cluster/place_views` (for the top's early runs) |
 | `make cluster-views-final` | partition LEF and Liberty from the routed database and sign-off's extraction of it, one corner a session, beside the final database |
 | `make farm-cts`, `make farm-repair`, `make farm-global-route`, `make farm-route` | top through its clock tree, repair on its first global route, a global route of the repaired top in a session of its own, and detailed route with its GDS |
+| `make farm-eco` | slew and timing repair on the routed top with its own extraction, and an incremental route (not yet working: its detailed route does not keep the existing wires, r13) |
 | `make farm-power-sources` | bump feed points for the top's sign-off, from its power grid stage |
 | `make flat-timing`, `make lane-latency`, `make own-figures` | flat timing across levels, per-lane latencies, and the layout figures that sign-off leaves out |
 | `make signoff` | every level from RTL to GDS, `signoff run` on both, then the checks above and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of both levels in `build/handoff`, after the sign-off runs (not yet run: the top has no final database) |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of both levels in `build/handoff`, after the sign-off runs |
 
 `build/` holds every result and is not committed.
 
