@@ -164,9 +164,15 @@ matched a miss, and showed three misses of the configuration: the 16
 partition scan inputs that the stitch rewires (macros, and the same item
 in equiv and rtl), the response bits ``cfg_bresp[0]`` and ``cfg_rresp[0]``,
 always 0, and ``cfg_wdata[31:24]`` and ``cfg_wstrb[3]``, which no writable
-register reads at ``LANES`` = 3 (structure). These are now listed in
-``signoff/ec_farm.toml`` with their reasons (commit ff6747d); a run of
-macros and structure alone then passed both. The misses that stand:
+register reads at ``LANES`` = 3 (structure). The last two are now listed
+under ``[[allow]]`` with their reasons (commit ff6747d), and structure
+passes. The scan inputs are items of equiv and rtl, not of the macros check,
+which had failed on its stale pending row only. ``u_cluster_*/scan_in*``
+under ``[[inserted]]`` ports stopped equiv and rtl with "matches no port
+of the final netlist" (second whole run, stopped); the entry was taken out
+again, and equiv stands as a 'tool:' row in ``signoff/pending``, with
+``make scan-shift`` as the own check that stands in. The misses that
+stand:
 
 slack.
   Setup -14.8 ps at SS in func, 32 of 18,167 endpoints, TNS -193.7 ps,

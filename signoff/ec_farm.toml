@@ -46,9 +46,9 @@ lib  = { slow = "$views/ec_cluster_slow.lib", typical = "$views/ec_cluster_typic
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_cluster_*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped to scan flops and stitched into chains after synthesis; each chain then runs through the top's own segment before it enters its partition, which rewires the partitions' scan inputs"
+reason = "flops are swapped to scan flops and stitched into chains after synthesis"
 
 # Constant outputs
 [[allow]]

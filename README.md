@@ -39,12 +39,17 @@ its ends. The top's placement now spreads the cells again after repair
 in every 20 um stretch, and the router ended with zero violations after
 1 h 36 min on 8 threads. A whole `signoff run signoff/ec_farm.toml` on the
 routed top passes placement, macros, grid, routing, drc, lvs, power,
-clocks, corners, parasitics, crossings, gatesim, equiv and the rest, and
-leaves four checks open, each in `signoff/pending` with its figure: slack
-(setup -14.8 ps at SS, hold -16.9 ps at SS and -10.8 ps at FF), electrical
-(330 pins over the slew limit at SS), ir (4.77% on VDD against the top's
-2.5%) and rtl (1,376 register next states unmatched, with 183 registers
-left without a partner). The ECO stage that is to repair slack and slew on
+clocks, corners, parasitics, crossings, gatesim, structure and the rest,
+and leaves five checks open, each in `signoff/pending` with its figure:
+slack (setup -14.8 ps at SS, hold -16.9 ps at SS and -10.8 ps at FF),
+electrical (330 pins over the slew limit at SS), ir (4.77% on VDD against
+the top's 2.5%), rtl (1,376 register next states unmatched, with 183
+registers left without a partner), and equiv. equiv fails only on the 16
+partition scan inputs that the stitch rewires, as the scan plan asks (rtl
+has the same item): the command has no entry for rewired macro inputs
+(`[[inserted]]` takes only the top's ports in equiv and rtl), so its row
+starts with 'tool:', and `make scan-shift`, which traces every chain
+through the partitions, stands in for it. The ECO stage that is to repair slack and slew on
 the routed database (`make farm-eco`) repairs, but its detailed route does
 not yet keep the existing wires, so it is not in the chain of `make
 signoff`; the drop needs a denser grid and so a new placement of the top.
