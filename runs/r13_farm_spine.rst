@@ -200,6 +200,14 @@ rtl.
 The flow's own timing had not shown the slew misses, and read setup
 -12.1 ps and hold -4.2 ps at its global route.
 
+The last whole run, with the configuration and pending list of commit
+b6b94df and ``--record``, ended ``SIGNOFF OPEN ec_farm (not signed off):
+24 passed; open: equiv, rtl, ir, slack, electrical``. drc ran its deck on
+141 of the die's 704 windows; lvs traced the GDS's metal to the cells' pins,
+since asap7 has no device deck. Its 18 figures (cell area 7,015.5 um2, wire
+length 397,293 um, power 156.38 mW, setup -14.8 ps, hold -16.9 ps and the
+rest) are the top's rows in ``runs/signoff.csv``.
+
 ECO on the routed database
 ==========================
 

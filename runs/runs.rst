@@ -45,5 +45,5 @@ r13   ec_farm    placement, respread    +1.1       0        n/a      n/a        
 r13   ec_farm    tree                   +13.6      0        +2.9     n/a        n/a    n/a     n/a        8d2209b  ``r13_farm_spine.rst``
 r13   ec_farm    global route           -12.1      n/a      -4.2     0          n/a    n/a     n/a        2bf9066  ``r13_farm_spine.rst``
 r13   ec_farm    detailed route         n/a        n/a      n/a      0          0      n/a     n/a        2bf9066  ``r13_farm_spine.rst``
-r13   ec_farm    sign-off, not passed   -14.8      -193.7   -16.9    0          0      43,713  7,016      ff6747d  ``r13_farm_spine.rst``
+r13   ec_farm    sign-off, OPEN         -14.8      -193.7   -16.9    0          0      43,713  7,016      b6b94df  ``r13_farm_spine.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================

@@ -22,11 +22,11 @@ lanes in all).
 Both levels have full RTL, a self-checking testbench, Murphi protocol models
 and their own flows, and CI runs the function and placement checks of both
 (`make ci`: 11 passed, 0 failed in 16 minutes from a clean clone with an
-empty HOME at commit 147cd60). RTL is frozen at commit d5736a0 (see below).
+empty HOME at commit b6b94df). RTL is frozen at commit d5736a0 (see below).
 
 The partition `ec_cluster` is routed and signed off. Rebuilt from an empty
 build folder (r11), `signoff run signoff/ec_cluster.toml` ends in `SIGNOFF
-PASS ec_cluster: 28 passed`, and its record check finds every figure of
+PASS ec_cluster: 28 passed`, again with signoff 1.6d at r13, and its record check finds every figure of
 `runs/signoff.csv` again (first signed off in r07). Its final views for the
 top are timed with sign-off's own extraction of the final database, one
 corner a session (r11).
@@ -38,7 +38,7 @@ its ends. The top's placement now spreads the cells again after repair
 (`global_placement -skip_initial_place`, density 0.70), which gave 52 to 77%
 in every 20 um stretch, and the router ended with zero violations after
 1 h 36 min on 8 threads. A whole `signoff run signoff/ec_farm.toml` on the
-routed top passes placement, macros, grid, routing, drc, lvs, power,
+routed top ends `SIGNOFF OPEN ec_farm: 24 passed` (r13, at b6b94df): it passes placement, macros, grid, routing, drc, lvs, power,
 clocks, corners, parasitics, crossings, gatesim, structure and the rest,
 and leaves five checks open, each in `signoff/pending` with its figure:
 slack (setup -14.8 ps at SS, hold -16.9 ps at SS and -10.8 ps at FF),
@@ -56,6 +56,8 @@ signoff`; the drop needs a denser grid and so a new placement of the top.
 On the final netlists the lane latencies are 5, 4 and 5 cycles on all 12
 lanes, the four-state reset simulation passes, and 14 of the 16 scan chains
 shift exactly (chains 0 and 1 read 9 and 11 cycles short, cause not traced).
+`make handoff` wrote both levels' views, but the top's view sessions leave
+830 drivers without parasitics, so its Liberty views are listed as a miss.
 Records r06 and r08 to r13 trace the spine's congestion and its fix.
 
 ![Routed partition](runs/ec_cluster_route.png)
@@ -126,7 +128,7 @@ constraint, SRAM and supply checks, the floorplan rules, and `signoff run
 | `make farm-power-sources` | bump feed points for the top's sign-off, from its power grid stage |
 | `make flat-timing`, `make lane-latency`, `make own-figures` | flat timing across levels, per-lane latencies, and the layout figures that sign-off leaves out |
 | `make signoff` | every level from RTL to GDS, `signoff run` on both, then the checks above and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of both levels in `build/handoff`, after the sign-off runs |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of both levels in `build/handoff`, after the sign-off runs (run at r13; the top's Liberty views are not yet to be trusted, see `handoff_views` in `signoff/pending`) |
 
 `build/` holds every result and is not committed.
 
