@@ -5,19 +5,19 @@
 # Included after farm.mk, whose ORFS call, views and fingerprints it shares.
 FARM_CTS_INPUTS          = $(FARM_BUILD)/4_place.odb $(FARM_FLOW)/cts.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
-FARM_REPAIR_INPUTS       = $(FARM_BUILD)/5_cts.odb $(FARM_FLOW)/route.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
+FARM_REPAIR_INPUTS       = $(FARM_BUILD)/5_cts.odb $(FARM_FLOW)/route.tcl $(FARM_FLOW)/session.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
-FARM_GLOBAL_ROUTE_INPUTS = $(FARM_BUILD)/6_1_repair.odb $(FARM_FLOW)/route.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
+FARM_GLOBAL_ROUTE_INPUTS = $(FARM_BUILD)/6_1_repair.odb $(FARM_FLOW)/route.tcl $(FARM_FLOW)/session.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
-FARM_ROUTE_INPUTS        = $(FARM_BUILD)/6_1_grt.odb $(FARM_FLOW)/route.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
+FARM_ROUTE_INPUTS        = $(FARM_BUILD)/6_1_grt.odb $(FARM_FLOW)/route.tcl $(FARM_FLOW)/session.tcl $(FARM_FLOW)/final_outputs.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
 
+FARM_ECO_INPUTS          = $(FARM_BUILD)/6_route.odb $(FARM_FLOW)/eco.tcl $(FARM_FLOW)/final_outputs.tcl $(FARM_FLOW)/session.tcl \
+                           $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
+                           $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
 $(eval $(call farm_fingerprint,cts,$(FARM_CTS_INPUTS)))
 $(eval $(call farm_fingerprint,repair,$(FARM_REPAIR_INPUTS)))
 $(eval $(call farm_fingerprint,global_route,$(FARM_GLOBAL_ROUTE_INPUTS)))
-FARM_ECO_INPUTS          = $(FARM_BUILD)/6_route.odb $(FARM_FLOW)/eco.tcl $(FARM_FLOW)/final_outputs.tcl \
-                           $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
-                           $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
 $(eval $(call farm_fingerprint,route,$(FARM_ROUTE_INPUTS)))
 $(eval $(call farm_fingerprint,eco,$(FARM_ECO_INPUTS)))
 
@@ -68,7 +68,7 @@ FARM_SIGNOFF      ?= build/signoff/ec_farm
 FARM_VIEW_CORNERS := slow typical fast
 farm_view_spef     = $(abspath $(FARM_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)).spef)
 
-$(FARM_BUILD)/views.done: $(FARM_BUILD)/6_route.odb $(FARM_FLOW)/views.tcl $(FARM_SDC) \
+$(FARM_BUILD)/views.done: $(FARM_BUILD)/6_route.odb $(FARM_FLOW)/views.tcl $(FARM_FLOW)/session.tcl $(FARM_SDC) \
                           $(addprefix $(FARM_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef)
 	$(foreach corner,$(FARM_VIEW_CORNERS),$(FARM_ORFS) FARM_VIEW_CORNER=$(corner) FARM_VIEW_SPEF=$(call farm_view_spef,$(corner)) \
 	  RUN_SCRIPT=$(FARM_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$(corner) run &&) true

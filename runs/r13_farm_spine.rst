@@ -206,7 +206,8 @@ b6b94df and ``--record``, ended ``SIGNOFF OPEN ec_farm (not signed off):
 141 of the die's 704 windows; lvs traced the GDS's metal to the cells' pins,
 since asap7 has no device deck. Its 18 figures (cell area 7,015.5 um2, wire
 length 397,293 um, power 156.38 mW, setup -14.8 ps, hold -16.9 ps and the
-rest) are the top's rows in ``runs/signoff.csv``.
+rest) are the top's rows in ``runs/signoff.csv``, and its check lines,
+with each pending text shortened, are in ``runs/ec_farm_signoff.txt``.
 
 ECO on the routed database
 ==========================

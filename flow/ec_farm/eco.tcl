@@ -2,23 +2,18 @@
 # eco.tcl  Timing repair on the routed top
 # =============================================================================
 
-# The routed top is timed with its own extraction at both flow corners. Slew,
-# capacitance and timing misses are repaired in place: new cells are legalized with every other cell
-# locked, only the nets whose pins changed lose their wires, and the router
-# routes those nets and mends what they disturb. The result is the final
-# database and its DEF, netlist and GDS.
+# The routed top is timed with its own extraction at both flow corners.
+# Slew, capacitance and timing misses are repaired in place: new cells are
+# legalized with every other cell locked, only the nets whose pins changed
+# lose their wires, and the router routes those nets and mends what they
+# disturb. The result is the final database and its DEF, netlist and GDS.
 
 # -----------------------------------------------------------------------------
 # Corners, database and constraints
 # -----------------------------------------------------------------------------
 source $::env(PLATFORM_TCL)
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-    read_liberty -corner slow $lib
-}
-foreach lib [string map {_SS_ _FF_ _slow.lib _fast.lib} $::env(LIB_FILES)] {
-    read_liberty -corner fast $lib
-}
+source [file dirname [info script]]/session.tcl
+read_flow_corners
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -26,13 +21,10 @@ set objects $::env(OBJECTS_DIR)
 file mkdir $reports $objects
 read_db $results/6_route.odb
 
-# As in the routing steps: the flow-only hold multicycle from scan_en to
-# cfg_clk counts cycles of the capturing cfg_clk, and the partitions' clock
-# pins take 10 ps more hold uncertainty for the slew that their views leave
-# out (see route.tcl).
+# The routing steps' constraints, with the flow-only hold multicycle and the
+# partitions' hold margin (session.tcl)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+read_constraints
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/layers.tcl
 source [file dirname [info script]]/regions.tcl
@@ -42,25 +34,7 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 set_thread_count 8
 
 set block [ord::get_db_block]
-set partition_clock_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ec_cluster"} {
-        lappend partition_clock_pins [get_pins [$inst getName]/clk]
-    }
-}
-if {[llength $partition_clock_pins] != 4} {
-    utl::error FLW 901 "found [llength $partition_clock_pins] partition clock pins, not 4"
-}
-set_clock_uncertainty -hold 20 $partition_clock_pins
-
-proc write_report {name script} {
-    tee -quiet -file $::env(REPORTS_DIR)/$name [list uplevel #0 $script]
-}
-
-# Worst setup and hold slack in picoseconds over both corners
-proc worst_slacks {} {
-    list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
-}
+partition_hold_margin
 
 # The asap7 extraction rules have one corner; its SPEF is read for each
 # corner, since read once it serves the first corner only.

@@ -6,33 +6,14 @@
 # Corners and database
 # -----------------------------------------------------------------------------
 source $::env(PLATFORM_TCL)
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-    read_liberty -corner slow $lib
-}
-foreach lib [string map {_SS_ _FF_ _slow.lib _fast.lib} $::env(LIB_FILES)] {
-    read_liberty -corner fast $lib
-}
+source [file dirname [info script]]/session.tcl
+read_flow_corners
 
 set step    $::env(FARM_ROUTE_STEP)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 read_db $results/[dict get {repair 5_cts.odb global 6_1_repair.odb detail 6_1_grt.odb} $step]
-
-# The SDC's flow-only hold multicycle from scan_en to cfg_clk counts launch
-# (clk) cycles, which puts the hold check 3.75 ns after launch, and repair
-# would pad every cfg_clk scan enable by 3 ns. Counted in cycles of the
-# capturing cfg_clk, as the setup multicycle of 4 is, the check sits at the
-# launch edge.
-proc read_constraints {} {
-    read_sdc $::env(SDC_FILE)
-    set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks cfg_clk]
-}
-
-proc write_report {name script} {
-    tee -quiet -file $::env(REPORTS_DIR)/$name [list uplevel #0 $script]
-}
 
 set ::clock_tree_built 1
 read_constraints
@@ -60,33 +41,8 @@ proc overflow_count {file} {
     return $count
 }
 
-# Worst setup and hold slack in picoseconds
-proc worst_slacks {} {
-    list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
-}
-
-# -----------------------------------------------------------------------------
-# Hold margin at the partitions' inputs
-# -----------------------------------------------------------------------------
-# The partition's views model its clock pin with no input slew; the top's
-# tree gives those pins about 11 ps at SS (r10 tree database), which adds
-# about 2 ps of clock latency inside the partition at FF (7 ps for 40 ps of
-# slew, partition alone with sign-off parasitics). Hold checks at the
-# partition clock pins take 10 ps more uncertainty in the repair and the
-# reports here. This margin only tightens the checks and is the flow's alone.
-set partition_clock_pins {}
-set partition_inputs     {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "ec_cluster"} continue
-    lappend partition_clock_pins [get_pins [$inst getName]/clk]
-    foreach pin [get_pins [$inst getName]/*] {
-        if {[get_property $pin direction] eq "input"} { lappend partition_inputs $pin }
-    }
-}
-if {[llength $partition_clock_pins] != 4} {
-    utl::error FLW 715 "found [llength $partition_clock_pins] partition clock pins, not 4"
-}
-set_clock_uncertainty -hold 20 $partition_clock_pins
+# The partitions' clock pins take 10 ps more hold uncertainty (session.tcl).
+partition_hold_margin
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -238,44 +194,6 @@ if {$step eq "repair"} {
     # -------------------------------------------------------------------------
     # Final database, DEF, netlist and GDS
     # -------------------------------------------------------------------------
-    write_db  $results/6_final.odb
-    write_def $results/6_final.def
-
-    set physical_only {}
-    foreach library [[ord::get_db] getLibs] {
-        foreach master [$library getMasters] {
-            if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
-                lappend physical_only [$master getName]
-            }
-        }
-    }
-    write_verilog -remove_cells $physical_only $results/6_final.v
-
-    # The partition's GDS joins the cells' GDS. The queue SRAM has no layout,
-    # and its cell stays empty.
-    set platform $::env(PLATFORM_DIR)
-    set lefs [list $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
-    set gds_files [lmap flavour {L R SL} { string cat $platform/gds/asap7sc7p5t_28_ $flavour _220121a.gds }]
-    lappend gds_files [file join [file dirname [lindex $::env(ADDITIONAL_LEFS) 0]] 6_final.gds]
-
-    set template [open $platform/KLayout/asap7.lyt]
-    set technology [read $template]
-    close $template
-    regsub {<lef-files>.*</lef-files>} $technology \
-        [join [lmap lef $lefs { string cat <lef-files> [file normalize $lef] </lef-files> }] ""] technology
-    file mkdir $::env(OBJECTS_DIR)
-    set lyt [open $::env(OBJECTS_DIR)/ec_farm.lyt w]
-    puts -nonewline $lyt $technology
-    close $lyt
-
-    set ::env(GDS_ALLOW_EMPTY) {fake.*}
-    exec klayout -zz \
-        -rd design_name=ec_farm \
-        -rd in_def=$results/6_final.def \
-        -rd in_files=[join [lmap file $gds_files { file normalize $file }]] \
-        -rd seal_file= \
-        -rd out_file=$results/6_final.gds \
-        -rd tech_file=$::env(OBJECTS_DIR)/ec_farm.lyt \
-        -rd layer_map= \
-        -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+    source [file dirname [info script]]/final_outputs.tcl
+    write_final_outputs $results
 }

@@ -31,13 +31,12 @@ if {![file exists $spef]} {
     utl::error FLW 721 "no sign-off parasitics $spef for the $corner view"
 }
 read_spef $spef
-# tee joins the lines of a script into one command, so the script runs
-# through uplevel, as in the routing steps' reports.
-tee -quiet -file $::env(REPORTS_DIR)/7_views_${corner}_timing.rpt [list uplevel #0 {
+source [file dirname [info script]]/session.tcl
+write_report 7_views_${corner}_timing.rpt {
     report_worst_slack -max
     report_worst_slack -min
     report_parasitic_annotation
-}]
+}
 
 # The model carries the top's own clock latency; its user adds the source's.
 set_clock_latency -source 0 [all_clocks]
