@@ -134,17 +134,8 @@ foreach inst [$block getInsts] {
     if {![dict exists $before_master [$inst getName]]} { incr added }
 }
 
-# Decap cells carry M1 shapes, so the rows are filled again before routing.
-set fill {}
-foreach flavour {L R SL} {
-    foreach size {10 6 4 2 1} {
-        lappend fill DECAPx${size}_ASAP7_75t_$flavour
-    }
-    lappend fill FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fill
-global_connect
-check_placement -verbose
+# The rows are filled again before routing (session.tcl).
+fill_rows
 
 # Nets whose pins changed, or whose cells moved or changed, lose their wires.
 set rerouted 0

@@ -150,18 +150,8 @@ if {$step eq "repair"} {
     # -------------------------------------------------------------------------
     # Fill
     # -------------------------------------------------------------------------
-    # Decap cells carry M1 shapes, so the rows are filled before detailed
-    # routing and no cell comes after it.
-    set fill {}
-    foreach flavour {L R SL} {
-        foreach size {10 6 4 2 1} {
-            lappend fill DECAPx${size}_ASAP7_75t_$flavour
-        }
-        lappend fill FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-    }
-    filler_placement $fill
-    global_connect
-    check_placement -verbose
+    # Before detailed routing, and no cell comes after it (session.tcl)
+    fill_rows
 
     # -------------------------------------------------------------------------
     # Detailed route

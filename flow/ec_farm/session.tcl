@@ -60,3 +60,19 @@ proc partition_hold_margin {} {
     }
     set_clock_uncertainty -hold 20 $::partition_clock_pins
 }
+
+# Fills every free site with decap and filler cells of the three flavours,
+# largest first. Decap cells carry M1 shapes, so the rows are filled before
+# detailed routing and no cell comes after it.
+proc fill_rows {} {
+    set fill {}
+    foreach flavour {L R SL} {
+        foreach size {10 6 4 2 1} {
+            lappend fill DECAPx${size}_ASAP7_75t_$flavour
+        }
+        lappend fill FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+    }
+    filler_placement $fill
+    global_connect
+    check_placement -verbose
+}
