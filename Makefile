@@ -98,6 +98,7 @@ signoff: cluster-signoff cluster-views-final farm-route farm-power-sources
 	signoff run signoff/ec_farm.toml || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory own-figures || status=1; \
+	$(MAKE) --no-print-directory ir-flat || status=1; \
 	$(MAKE) --no-print-directory lane-latency LATENCY_NETLIST="$(FARM_BUILD)/6_final.v $(CLUSTER_BUILD)/6_final.v" || status=1; \
 	$(MAKE) --no-print-directory reset-xsim-netlist NETLIST="$(FARM_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.odb" || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST="$(FARM_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.odb" CHAINS=16 || status=1; \

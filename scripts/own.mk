@@ -24,10 +24,15 @@ FIGURES_PARTITION ?= build/ec_cluster/6_final.odb
 FIGURES_FLOORPLAN ?= build/ec_cluster/2_floorplan.odb
 FIGURES_VIEWS     ?= build/ec_cluster
 
+# The drop of the top with the partitions joined in: both final databases
+# and the power of each instance from both sign-off runs
+IR_TOP            ?= build/ec_farm/6_final.odb
+IR_PARTITION      ?= build/ec_cluster/6_final.odb
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-.PHONY: flat-timing lane-latency own-figures
+.PHONY: flat-timing lane-latency own-figures ir-flat
 
 flat-timing:
 	$(OWN_ENV) python3 scripts/flat_timing.py --top $(FLAT_TOP) --partition $(FLAT_PARTITION) --jobs $(OWN_JOBS)
@@ -39,3 +44,6 @@ own-figures:
 	$(OWN_ENV) openroad -python -no_init -no_splash -exit scripts/own_figures.py \
 	  --top $(FIGURES_TOP) --partition $(FIGURES_PARTITION) --floorplan $(FIGURES_FLOORPLAN) \
 	  --views $(FIGURES_VIEWS) --jobs $(OWN_JOBS)
+
+ir-flat:
+	$(OWN_ENV) openroad -python -no_init -no_splash -exit scripts/ir_flat.py --top $(IR_TOP) --partition $(IR_PARTITION)

@@ -45,10 +45,16 @@ lib  = { slow = "$views/ec_cluster_slow.lib", typical = "$views/ec_cluster_typic
 
 # Scan
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "ec_cluster/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped to scan flops and stitched into chains after synthesis"
+reason = "flops are swapped to scan flops and stitched into chains after synthesis; the stitch also rewires each partition's scan inputs to the last flop of the top's own segment of that chain (ec_farm specification, section 10.2), and with scan_en held at 0 every partition's scan enable is 0, so its scan inputs select nothing and are held at 0 in both netlists"
+
+# Registers that synthesis renames
+[[retimed]]
+registers = ["u_merge.stream_q*", "u_merge.timer*", "u_queue.list_head*", "u_queue.head_lane_q*",
+             "merge_drain_request*", "pop_stream*", "reject_slot*", "steer_word*"]
+reason    = "synthesis stores these unpacked arrays with their two indices swapped (the RTL's u_merge.timer[11][2] is u_merge.timer[2][11] in the netlist, u_merge.stream_q[lane][bit] becomes rows of 16 bits), and names the output registers of u_merge and u_queue after their own ports where the RTL names them after the top's nets (merge_drain_request is u_merge.drain_request); no register of these keeps a name that the comparison can pair, and pairing u_queue.head_lane_q[1][0] by name compared two different bits"
 
 # Constant outputs
 [[allow]]

@@ -22,6 +22,11 @@ set sdc $::env(OBJECTS_DIR)/ec_farm_views_$corner.sdc
 set copy [open $sdc w]
 puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $copy
+# The ports' budgets follow the built tree, and the model is of function mode,
+# which holds scan_en at 0. Without both, the r13 slow view read setup
+# -496.5 ps on scan_out and hold -3,637.7 ps from scan_en.
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE     func
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
