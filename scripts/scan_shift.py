@@ -36,6 +36,9 @@ MODEL_PORT   = re.compile(r"\b(input|output|inout)\s+(?:logic|wire|reg)?\s*(?:\[
 SHIFT_LINE = re.compile(r"^SHIFT (\d+) ([01xzXZ]+)$")
 ERRORS     = r"error|Unknown module|not found"
 
+# Output buffers of the kit's flops and latches
+STATE_OUTPUT = re.compile(r"^(\s*buf)(\s*\(\s*QN?\s*,\s*int_fwire_IQN?\s*\)\s*;)", re.M)
+
 
 class CheckError(Exception):
     pass
@@ -620,6 +623,23 @@ def write_full(netlists, work):
     return [renamed_netlist(path, work, number)[0] for number, path in enumerate(netlists)]
 
 
+# Give every kit flop and latch output a 10 ps delay. The models have none,
+# so a flop whose clock passes more buffers than its predecessor's would take
+# the predecessor's new value in the same time step and drop out of the chain.
+def write_cells(cell_files, work):
+    targets = []
+    delayed = 0
+    for path in cell_files:
+        with open(path, errors="replace") as source:
+            text, count = STATE_OUTPUT.subn(r"\1 #(0.01)\2", source.read())
+        target = os.path.join(work, f"delayed_{os.path.basename(path)}")
+        with open(target, "w") as copy:
+            copy.write(text)
+        targets.append(target)
+        delayed += count
+    return targets, delayed
+
+
 # =============================================================================
 # Simulation
 # =============================================================================
@@ -845,6 +865,10 @@ def main():
                        for cycle in range(cycles))
 
     # Sources and compile, one run per group of chains
+    sim_cells, delayed = write_cells(cell_files, work)
+    if delayed == 0:
+        report.line(False, "setup", "cells", "no flop or latch output found to delay in the cell models")
+        return report.close()
     jobs = 1 if args.full else max(1, min(args.jobs, args.chains))
     clocks = {name.strip() for name in args.clocks.split(",") if name.strip()}
     runs = []
@@ -866,7 +890,7 @@ def main():
 
         image = os.path.join(folder, "scan_shift.vvp")
         command = ["iverilog", "-g2012", "-o", image, "-s", BENCH_TOP, bench] + sources
-        for path in list(models) + cell_files:
+        for path in list(models) + sim_cells:
             command += ["-l", os.path.abspath(path)]
         name = "compile" if jobs == 1 else f"compile {job}"
         seconds = compile_bench(command, os.path.join(folder, "compile.log"), args.timeout, report,
