@@ -93,7 +93,7 @@ model:
 # Every check of the top runs even when one before it fails, and the target
 # fails when any of them does. The hand-off views come last.
 
-signoff: cluster-signoff cluster-views-final farm-route farm-power-sources
+signoff: cluster-signoff cluster-views-final farm-eco farm-power-sources
 	@status=0; \
 	signoff run signoff/ec_farm.toml || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \

@@ -39,13 +39,13 @@ $(FARM_BUILD)/6_1_grt.odb: $(FARM_BUILD)/global_route.sha256
 $(FARM_BUILD)/6_route.odb: $(FARM_BUILD)/route.sha256
 	$(FARM_ORFS) FARM_ROUTE_STEP=detail RUN_SCRIPT=$(FARM_FLOW)/route.tcl RUN_LOG_NAME_STEM=6_route run
 
-# The ECO repairs the routed top's timing on its own extraction and rewrites
-# the final database, DEF, netlist and GDS. It is not yet in the chain that
-# make signoff runs: on the r13 top its detailed route read guides for every
-# net besides the existing wires, counted 626,342 violations at 30% of its
-# first pass, and was stopped.
+# The ECO repairs the routed top's setup by swapping cells for faster twins
+# of the same footprint, and rewrites the final database, DEF, netlist and
+# GDS from the routed database with its wires unchanged.
 $(FARM_BUILD)/6_eco.odb: $(FARM_BUILD)/eco.sha256
-	$(FARM_ORFS) RUN_SCRIPT=$(FARM_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(FARM_ORFS) FARM_ECO_STEP=extract RUN_SCRIPT=$(FARM_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco_extract run
+	$(FARM_ORFS) FARM_ECO_STEP=repair RUN_SCRIPT=$(FARM_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(FARM_ORFS) FARM_ECO_STEP=apply RUN_SCRIPT=$(FARM_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco_apply run
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -68,7 +68,7 @@ FARM_SIGNOFF      ?= build/signoff/ec_farm
 FARM_VIEW_CORNERS := slow typical fast
 farm_view_spef     = $(abspath $(FARM_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)).spef)
 
-$(FARM_BUILD)/views.done: $(FARM_BUILD)/6_route.odb $(FARM_FLOW)/views.tcl $(FARM_FLOW)/session.tcl $(FARM_SDC) \
+$(FARM_BUILD)/views.done: $(FARM_BUILD)/6_eco.odb $(FARM_FLOW)/views.tcl $(FARM_FLOW)/session.tcl $(FARM_SDC) \
                           $(addprefix $(FARM_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef)
 	$(foreach corner,$(FARM_VIEW_CORNERS),$(FARM_ORFS) FARM_VIEW_CORNER=$(corner) FARM_VIEW_SPEF=$(call farm_view_spef,$(corner)) \
 	  RUN_SCRIPT=$(FARM_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$(corner) run &&) true
