@@ -46,4 +46,7 @@ r13   ec_farm    tree                   +13.6      0        +2.9     n/a        
 r13   ec_farm    global route           -12.1      n/a      -4.2     0          n/a    n/a     n/a        2bf9066  ``r13_farm_spine.rst``
 r13   ec_farm    detailed route         n/a        n/a      n/a      0          0      n/a     n/a        2bf9066  ``r13_farm_spine.rst``
 r13   ec_farm    sign-off, OPEN         -14.8      -193.7   -16.9    0          0      43,713  7,016      b6b94df  ``r13_farm_spine.rst``
+r14   ec_farm    ECO, full route trial  -40.5      -514.4   +5.8     n/a        1      n/a     n/a        trial    ``r14_farm_eco.rst``
+r14   ec_farm    ECO, twins             +5.3       0        -19.4    n/a        0      43,713  n/a        351b3b3  ``r14_farm_eco.rst``
+r14   ec_farm    sign-off, OPEN         +5.0       0        -16.9    0          0      43,713  7,016      351b3b3  ``r14_farm_eco.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================

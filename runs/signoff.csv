@@ -30,8 +30,8 @@ ec_farm,excepted_endpoints,0
 ec_farm,exceptions,1
 ec_farm,hold_slack_ns,-0.016869
 ec_farm,period_ns,1.25
-ec_farm,power_mw,156.384
-ec_farm,setup_slack_ns,-0.014753
+ec_farm,power_mw,156.385
+ec_farm,setup_slack_ns,0.005037
 ec_farm,synth_cells,36623
 ec_farm,timed_endpoints,36816
 ec_farm,wire_length_um,397293

@@ -31,34 +31,33 @@ PASS ec_cluster: 28 passed`, again with signoff 1.6d at r13, and its record chec
 top are timed with sign-off's own extraction of the final database, one
 corner a session (r11).
 
-The top `ec_farm` is routed in detail and not signed off (r13). Its detailed
-route had stalled in the spine (r10 to r12): after repair the spine's cells
-stood in stretches 88 to 98% full by the partitions' pins and 20 to 40% at
-its ends. The top's placement now spreads the cells again after repair
-(`global_placement -skip_initial_place`, density 0.70), which gave 52 to 77%
-in every 20 um stretch, and the router ended with zero violations after
-1 h 36 min on 8 threads. A whole `signoff run signoff/ec_farm.toml` on the
-routed top ends `SIGNOFF OPEN ec_farm: 24 passed` (r13, at b6b94df): it passes placement, macros, grid, routing, drc, lvs, power,
-clocks, corners, parasitics, crossings, gatesim, structure and the rest,
-and leaves five checks open, each in `signoff/pending` with its figure:
-slack (setup -14.8 ps at SS, hold -16.9 ps at SS and -10.8 ps at FF),
-electrical (330 pins over the slew limit at SS), ir (4.77% on VDD against
-the top's 2.5%), rtl (1,376 register next states unmatched, with 183
-registers left without a partner), and equiv. equiv fails only on the 16
-partition scan inputs that the stitch rewires, as the scan plan asks (rtl
-has the same item): the command has no entry for rewired macro inputs
-(`[[inserted]]` takes only the top's ports in equiv and rtl), so its row
-starts with 'tool:', and `make scan-shift`, which traces every chain
-through the partitions, stands in for it. The ECO stage that is to repair slack and slew on
-the routed database (`make farm-eco`) repairs, but its detailed route does
-not yet keep the existing wires, so it is not in the chain of `make
-signoff`; the drop needs a denser grid and so a new placement of the top.
-On the final netlists the lane latencies are 5, 4 and 5 cycles on all 12
-lanes, the four-state reset simulation passes, and 14 of the 16 scan chains
-shift exactly (chains 0 and 1 read 9 and 11 cycles short, cause not traced).
-`make handoff` wrote both levels' views, but the top's view sessions leave
-830 drivers without parasitics, so its Liberty views are listed as a miss.
-Records r06 and r08 to r13 trace the spine's congestion and its fix.
+The top `ec_farm` is routed in detail and not signed off (r14). Its
+detailed route had stalled in the spine (r10 to r12); the top's placement
+now spreads the cells again after repair, and the router ended with zero
+violations (r13). The ECO stage (`make farm-eco`) then swaps 7 cells for
+their SL twins of the same footprint, which keeps every wire (r14). A whole
+`signoff run signoff/ec_farm.toml` on that database ends `SIGNOFF OPEN
+ec_farm: 26 passed; open: ir, slack, electrical` (r14). Setup is met (+5.0
+ps at SS), equiv and rtl prove the final netlist against the synthesised
+one and the RTL, and routing, drc, lvs, power, clocks and the rest pass.
+Three checks stay open, each in `signoff/pending` with its figure:
+
+- slack: hold misses by 16.9 ps at SS, 14.4 ps at TT and 10.8 ps at FF,
+  all inside `u_config`.
+- electrical: 330 pins over the 320 ps slew limit at SS.
+- ir: 4.77% on VDD against the top's 2.5%. This row starts with 'tool:'.
+  Sign-off's analysis puts each partition's whole power on one node at the
+  middle of each of its supply pin straps. `make ir-flat`, which joins the
+  partitions' cells, SRAMs and grids into the top, stands in for it and
+  passes: 0.95% at the top's cells, 2.22% at any cell against 3%, and 2.07%
+  as the top's share at the partitions' cells (r14).
+
+Hold and slew need new cells, and so new wires. The router does not keep a
+routed net's wires, and an ECO that added those cells and routed the whole
+top again ended with one violation and setup -40.5 ps (r14), so it was not
+taken. On the final netlists the lane latencies are 5, 4 and 5 cycles on all
+12 lanes, the four-state reset simulation passes, and all 16 scan chains
+shift exactly (r14). Records r06 to r14 trace the top's back end.
 
 ![Routed partition](runs/ec_cluster_route.png)
 
@@ -77,23 +76,23 @@ that gave it; runs are recorded in `runs/`.
 
 | Target | Bound | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, func, SS, 5% OCV | 1.25 ns | partition signed off: setup +30.3 ps SS, hold +0.6 ps FF; routed top, sign-off's extraction: setup -14.8 ps SS (32 endpoints), hold -16.9 ps SS, -14.4 ps TT, -10.8 ps FF | r07 (dbdc650); r13 whole sign-off run of the top (layout at 2bf9066, run at ff6747d) | partition met; top open |
+| Core clock, func, SS, 5% OCV | 1.25 ns | partition signed off: setup +30.3 ps SS, hold +0.6 ps FF; top after the ECO, sign-off's extraction: setup +5.0 ps SS, hold -16.9 ps SS, -14.4 ps TT, -10.8 ps FF (inside `u_config`) | r07 (dbdc650); r14 whole sign-off run of the top (351b3b3) | partition met; top setup met, hold open |
 | AXI4-Lite clock | 2.5 ns, edge-aligned | tree stage: cfg_clk registers' mean 787.1 ps against 772.0 ps for clk in the north band (25 delay buffers at the cfg_clk root); routed top: 99 cfg_clk port registers 746.9 to 755.6 ps at SS | r13 tree stage (8d2209b), own figures on the r13 final database | met on the routed top; sign-off's slack open |
-| Flat timing across levels | slack not negative | routed r13 top and partition, sign-off's netlists and SPEF: 77 of 88 rows pass; func setup -14.8 ps SS, hold -16.9 ps SS and -13.7 ps FF; 7 spine segment rows miss hold by 4.2 to 13.7 ps, every segment meets setup | `make flat-timing`, r13 (ff6747d) | open: the ECO stage does not route yet |
+| Flat timing across levels | slack not negative | r14 top and partition, sign-off's netlists and SPEF: 77 of 88 rows pass; func setup +5.0 ps SS, hold -16.9 ps SS and -13.7 ps FF; 7 spine segment rows miss hold by 4.2 to 13.7 ps, every segment meets setup | `make flat-timing`, r14 (351b3b3) | setup met; hold open |
 | Sustained workload | at least 93.75% of lane-cycles | 99.92% | bench test=workload at d5736a0 | met in RTL simulation |
 | Tiles larger than the buffer | reported | 54.92% | bench test=large_tiles at d5736a0 | limit of the buffer (specification 7.1) |
-| Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r13 final netlists of both levels (42 passed); RTL at d5736a0 | met |
+| Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r14 final netlists of both levels (42 passed); RTL at d5736a0 | met |
 | Credit latency, every lane | at most 5 cycles, equal | 4 on all 12 lanes | same | met |
 | Bitstream latency, every lane | at most 6 cycles, equal | 5 on all 12 lanes | same | met |
-| SLVT share | at most 28% | partition 9.2%, top 21.6%, farm 12.5% (routed databases) | `make own-figures` on r13 (ff6747d) | met |
+| SLVT share | at most 28% | partition 9.2%, top 21.6%, farm 12.5% (routed databases) | `make own-figures` on r14 (351b3b3) | met |
 | Partition starting utilization | 54% | 54.0% | own figures, r07 (dbdc650) | met |
-| Spine and channel | at most 10 um | 9.99 and 9.72 um | own figures on r13 (ff6747d) | met |
-| Skew at port registers | 5% of the period | partition met; routed top, sign-off's extraction: 463 clk port registers 671.0 to 714.2 ps against a mean of 701.7 ps at SS, 30.7 ps off (28.4 ps TT, 26.4 ps FF); spine within 19.4 ps, partitions within 43.4 ps | own figures on the r13 final database (ff6747d) | met |
-| Static IR drop | 3% per rail (0.5% + 2.5%) | partition 0.19% at TT; routed top 4.77% on VDD and 4.35% on VSS at 156 mW, against 2.5% | r07 (dbdc650); r13 whole sign-off run of the top | partition met; top open |
+| Spine and channel | at most 10 um | 9.99 and 9.72 um | own figures on r14 (351b3b3) | met |
+| Skew at port registers | 5% of the period | partition met; top, sign-off's extraction: 463 clk port registers 671.0 to 714.2 ps against a mean of 701.7 ps at SS, 30.7 ps off (28.4 ps TT, 26.4 ps FF); spine within 19.4 ps, partitions within 43.4 ps | own figures on the r14 final database (351b3b3) | met |
+| Static IR drop | 3% per rail (0.5% + 2.5%) | partition 0.19% at TT; top with the partitions joined in (`make ir-flat`): 0.95% (VDD) and 0.98% (VSS) at the top's cells, 2.22% at any cell, 2.07% as the top's share at the partitions' cells, at 156 mW; sign-off's figure, with each partition as one macro: 4.77% on VDD | r07 (dbdc650); r14 (351b3b3) | met by `make ir-flat`; sign-off's figure open as a tool row |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 20, partition 26 and 18 | CI at 12f90e7, r07 (dbdc650) | met |
 | Coverage | 90% lines and branches | top 99.35% and 98.96%, partition 98.92% and 98.57% | signoff coverage at d5736a0, r07 (dbdc650) | met |
 | Synthesized size | 1.5 x the planned cells | partition 28,780 of 72,000, top 36,623 of 45,000 | signoff size at d5736a0 | met |
-| Cells as placed | about 111,000 | partition 30,320 routed; top 43,713 routed; 4 x 30,320 + 43,713 = 164,993 | r07 (dbdc650), own figures on the r13 final database | over the estimate at LANES = 3, the nearer size |
+| Cells as placed | about 111,000 | partition 30,320 routed; top 43,713 routed; 4 x 30,320 + 43,713 = 164,993 | r07 (dbdc650), own figures on the r14 final database | over the estimate at LANES = 3, the nearer size |
 
 ## Use
 
@@ -124,11 +123,12 @@ constraint, SRAM and supply checks, the floorplan rules, and `signoff run
 | `make cluster-views` | partition LEF and Liberty from the placed database, ideal clock, in `build/ec_cluster/place_views` (for the top's early runs) |
 | `make cluster-views-final` | partition LEF and Liberty from the routed database and sign-off's extraction of it, one corner a session, beside the final database |
 | `make farm-cts`, `make farm-repair`, `make farm-global-route`, `make farm-route` | top through its clock tree, repair on its first global route, a global route of the repaired top in a session of its own, and detailed route with its GDS |
-| `make farm-eco` | slew and timing repair on the routed top with its own extraction, and an incremental route (not yet working: its detailed route does not keep the existing wires, r13) |
+| `make farm-eco` | setup repair on the routed top by swapping cells for faster twins of the same footprint, with every wire kept, and the final database, DEF, netlist and GDS written again |
 | `make farm-power-sources` | bump feed points for the top's sign-off, from its power grid stage |
 | `make flat-timing`, `make lane-latency`, `make own-figures` | flat timing across levels, per-lane latencies, and the layout figures that sign-off leaves out |
+| `make ir-flat` | static drop of the top with every partition's cells, SRAMs and grid joined in, which stands in for sign-off's drop figure of the top (see `ec_farm:ir` in `signoff/pending`) |
 | `make signoff` | every level from RTL to GDS, `signoff run` on both, then the checks above and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of both levels in `build/handoff`, after the sign-off runs (run at r13; the top's Liberty views are not yet to be trusted, see `handoff_views` in `signoff/pending`) |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of both levels in `build/handoff`, after the sign-off runs |
 
 `build/` holds every result and is not committed.
 
