@@ -3,9 +3,9 @@
 # =============================================================================
 
 # The routed top is timed with its own extraction at both flow corners, and
-# setup is repaired by swapping cells for their faster twins only. The L, R
-# and SL twins share footprint and pins, so every wire stays as routed and
-# only the database, DEF, netlist and GDS are written again.
+# setup and hold are repaired by swapping cells for their twins only. The
+# L, R and SL twins share footprint and pins, so every wire stays as routed
+# and only the database, DEF, netlist and GDS are written again.
 
 # -----------------------------------------------------------------------------
 # Corners, database and constraints
@@ -20,32 +20,6 @@ set objects $::env(OBJECTS_DIR)
 file mkdir $reports $objects
 read_db $results/6_route.odb
 source [file dirname [info script]]/final_outputs.tcl
-
-# The swaps are made on the routed database in a session of their own. Made
-# by the resizer, with the global router taking its changes, they removed
-# the wires of the 25 nets on the 7 swapped cells.
-set swaps $objects/6_eco_swaps.txt
-if {$::env(FARM_ECO_STEP) eq "apply"} {
-    set block [ord::get_db_block]
-    set source [open $swaps]
-    set count 0
-    foreach line [split [string trim [read $source]] \n] {
-        if {$line eq ""} continue
-        lassign $line name master_name
-        set inst [$block findInst $name]
-        set master [[ord::get_db] findMaster $master_name]
-        if {$inst eq "NULL" || $master eq "NULL"} {
-            utl::error FLW 909 "ECO swap $name to $master_name names no cell or master"
-        }
-        $inst swapMaster $master
-        incr count
-    }
-    close $source
-    utl::info FLW 910 "ECO: $count cells swapped for their twins"
-    write_db $results/6_eco.odb
-    write_final_outputs $results
-    exit
-}
 
 # The routing steps' constraints, with the flow-only hold multicycle and the
 # partitions' hold margin (session.tcl)
@@ -90,6 +64,36 @@ proc timing_report {name} {
     }
 }
 
+# The swaps are made and timed on the routed database in a session of their
+# own. Made by the resizer, with the global router taking its changes, they
+# removed the wires of the 25 nets on the 7 swapped cells, and that session
+# then read a setup slack of -3,855 ps that a fresh one did not.
+set swaps $objects/6_eco_swaps.txt
+if {$::env(FARM_ECO_STEP) eq "apply"} {
+    set block [ord::get_db_block]
+    set source [open $swaps]
+    set count 0
+    foreach line [split [string trim [read $source]] \n] {
+        if {$line eq ""} continue
+        lassign $line name master_name
+        set inst [$block findInst $name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            utl::error FLW 909 "ECO swap $name to $master_name names no cell or master"
+        }
+        $inst swapMaster $master
+        incr count
+    }
+    close $source
+    utl::info FLW 910 "ECO: $count cells swapped for their twins"
+    timing_report 6_eco_after.rpt
+    lassign [worst_slacks] setup_after hold_after
+    utl::info FLW 906 [format "routed top after the ECO: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+    write_db $results/6_eco.odb
+    write_final_outputs $results
+    exit
+}
+
 # -----------------------------------------------------------------------------
 # Timing of the routed top
 # -----------------------------------------------------------------------------
@@ -113,13 +117,80 @@ foreach inst [$block getInsts] {
 repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 -skip_buffer_removal -verbose
 
 # -----------------------------------------------------------------------------
+# Hold
+# -----------------------------------------------------------------------------
+# A hold path between registers is slowed by swapping its cells for their
+# R twins, the slowest flavour (L is faster, and L twins made hold worse in
+# a trial). A cell is swapped only where its output keeps 60 ps of setup
+# slack, which covers what the slower twin adds to the paths through it.
+proc twin {inst flavour} {
+    set master [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem own] || $own eq $flavour} {
+        return ""
+    }
+    set other [[ord::get_db] findMaster $stem$flavour]
+    if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+        return ""
+    }
+    return $other
+}
+
+set hold_margin   5.0
+set setup_reserve 60.0
+for {set round 0} {$round < 6} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $hold_margin]
+
+    # The paths are read in full before any query of slack, which starts a
+    # new search and frees them. Their pins run from the end back through
+    # the launch and the clock tree, and only paths launched by a register
+    # give cells.
+    set candidates [dict create]
+    foreach path_end $ends {
+        if {![$path_end is_check]} continue
+        set pins [[$path_end path] pins]
+        set endpoint [[lindex $pins 0] instance]
+        set found {}
+        set launched 0
+        foreach pin [lrange $pins 1 end] {
+            if {[$pin is_top_level_port] || [$pin instance] eq $endpoint} break
+            if {[get_property $pin direction] ne "output"} {
+                if {[regexp {/CLK$} [get_full_name $pin]]} {
+                    set launched 1
+                    break
+                }
+                if {[regexp {/clk$} [get_full_name $pin]]} break
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set other [twin $inst R]
+            if {$other ne ""} {
+                lappend found $pin [list [$inst getName] $other]
+            }
+        }
+        if {$launched} {
+            foreach {pin candidate} $found {
+                dict set candidates $pin $candidate
+            }
+        }
+    }
+
+    set picks [dict create]
+    dict for {pin candidate} $candidates {
+        if {[get_property $pin slack_max] >= $setup_reserve} {
+            dict set picks {*}$candidate
+        }
+    }
+    dict for {name other} $picks {
+        [$block findInst $name] swapMaster $other
+    }
+    utl::info FLW 908 "ECO hold round $round: [llength $ends] endpoints under $hold_margin ps, [dict size $picks] cells to R"
+    if {[dict size $picks] == 0} break
+}
+
+# -----------------------------------------------------------------------------
 # Result
 # -----------------------------------------------------------------------------
-# The swapped cells keep their places and pins, so the extraction holds.
-timing_report 6_eco_after.rpt
-lassign [worst_slacks] setup_after hold_after
-utl::info FLW 906 [format "routed top after the ECO: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
-
 set list [open $swaps w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
