@@ -72,13 +72,24 @@ Twins only.
   markers. ``make farm-eco`` on r13: 7 cells swapped to SL
   (``u_queue/u_record_fifo/read_pointer[0,2]``, three gates in
   ``u_queue`` and two buffers in ``u_merge/u_skid``), setup from -14.5
-  to +5.3 ps on the flow's extraction, hold unchanged (-19.4 ps with the
-  flow's partition margin). The final DEF differs from the route stage's
-  in those 7 cells' masters alone. A trial that also
-  swapped cells of hold paths for their L twins (210 cells) made hold
-  worse (``u_config/clear_mask_q[2]/SI`` from -17 to -35 ps), which is not
-  traced, and was dropped. Hold and slew need new cells and therefore
-  wires, which no ECO here has routed cleanly.
+  to +5.3 ps on the flow's extraction.
+
+Twins for hold.
+  A first trial swapped the cells of hold paths for their L twins (210
+  cells) and made hold worse (``u_config/clear_mask_q[2]/SI`` from -17
+  to -35 ps): in asap7, L (LVT) is faster than R (RVT), and SL faster
+  still. The stage now swaps the cells of each hold path between
+  registers for their R twins, where their outputs keep 60 ps of setup
+  slack, in rounds until no cell is left (196 cells in two rounds). The
+  paths are read in full before any query of slack, since that query
+  freed them and crashed the session. With the 7 setup swaps, 203 cells
+  change flavour, and the final DEF differs from the route stage's in
+  those 203 masters alone. The flow's view after the swaps, in a fresh
+  session: setup +5.3 ps, hold -12.3 ps at the partitions' inputs with
+  the flow's 20 ps partition margin, and ``u_config`` within 0.4 ps.
+  The session that made the swaps read setup -3,855 ps, which a fresh
+  session with the same swaps did not (+5.3 ps), so the stage times them
+  in the session that writes the database.
 
 The ECO's extraction gives every cut layer the platform's resistance
 (``set_cut_resistances``, from ``setRC.tcl``). Its SPEF of the r13
@@ -189,39 +200,48 @@ Sign-off of the r14 top
 =======================
 
 ``signoff run signoff/ec_farm.toml --record`` (signoff 1.6d, 8 cores) on
-the ECO's final database ended ``SIGNOFF OPEN ec_farm (not signed off): 26
-passed; open: ir, slack, electrical``. Its check lines are in
-``runs/ec_farm_signoff.txt`` and its 18 figures in ``runs/signoff.csv``.
+the final database of the ECO with both its setup and hold swaps (commit
+0235a39) ended ``SIGNOFF OPEN ec_farm (not signed off): 26 passed; open:
+ir, slack, electrical``. Its check lines are in
+``runs/ec_farm_signoff.txt`` and its 18 figures in ``runs/signoff.csv``. A
+run of the ECO with the setup swaps alone (commit 351b3b3) had given the
+same verdict with hold as on r13.
 
 =============================== ===================== =====================
 Figure                          r13 (route stage)     r14 (ECO)
 =============================== ===================== =====================
 Setup, SS, func (ps)            -14.8                 +5.0
-Hold, SS / TT / FF (ps)         -16.9 / -14.4 / -10.8 -16.9 / -14.4 / -10.8
+Hold, SS / TT / FF (ps)         -16.9 / -14.4 / -10.8 met / met / -2.3
 Pins over the slew limit, SS    330                   330
 Drop, VDD / VSS                 4.77% / 4.35%         4.77% / 4.35%
+Power (mW)                      156.38                156.38
 equiv, rtl                      open                  pass
 Checks passed                   24                    26
 =============================== ===================== =====================
 
-The project's own checks on the r14 final databases and netlists:
+The project's own checks on the final databases and netlists of that ECO:
 
 ========================= ============================================================
 Check                     Result
 ========================= ============================================================
 ``make ir-flat``          6 passed (0.95% and 0.98% at the top's cells, 2.22% at any cell)
-``make flat-timing``      77 of 88 rows; func setup +5.0 ps SS, hold -16.9 ps SS, -13.7 ps FF
+``make flat-timing``      78 of 88 rows; func setup +5.0 ps SS, hold -6.6 ps SS, -10.0 ps FF
 ``make own-figures``      34 passed (SLVT 21.6% top, 9.2% partition, 12.5% farm)
 ``make lane-latency``     42 passed (5, 4 and 5 cycles on all 12 lanes)
 ``make reset-xsim``       50 passed on the final netlists
 ``make scan-shift``       40 passed (all 16 chains)
 ``make handoff``          views of both levels written; the top's slow view reads
-                          setup +5.3 ps and hold -18.3 ps
+                          setup +5.3 ps and hold -14.6 ps (path not traced)
 ========================= ============================================================
 
-Hold stays open in ``u_config`` at every corner, and flat timing adds 7
-spine segments into and out of the partitions that miss hold by up to
-13.7 ps at FF. Both need cells. The next step is an ECO that adds hold
-and slew buffers and routes only their nets, which the router here does
-not do: it routes every net that has a guide, and a database whose other
-nets keep their wires without guides made it take those up as well.
+Hold at sign-off misses only at FF, by 2.3 ps on 3 partition inputs. Flat
+timing, with the partitions' netlists in place of their views, finds 6
+spine segments into and out of the partitions that miss hold by 4.8 to
+10.0 ps at FF, and the bitstream from the sw partition to its spine row
+by 6.6 ps at SS. The ECO takes cells only from paths that a register of
+the top launches, so the paths that leave a partition keep their cells.
+Those misses, and the slew misses, need cells with wires. The next step
+is an ECO that adds hold and slew buffers and routes only their nets,
+which the router here does not do: it routes every net that has a guide,
+and a database whose other nets keep their wires without guides made it
+take those up as well.

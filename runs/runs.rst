@@ -49,4 +49,6 @@ r13   ec_farm    sign-off, OPEN         -14.8      -193.7   -16.9    0          
 r14   ec_farm    ECO, full route trial  -40.5      -514.4   +5.8     n/a        1      n/a     n/a        trial    ``r14_farm_eco.rst``
 r14   ec_farm    ECO, twins             +5.3       0        -19.4    n/a        0      43,713  n/a        351b3b3  ``r14_farm_eco.rst``
 r14   ec_farm    sign-off, OPEN         +5.0       0        -16.9    0          0      43,713  7,016      351b3b3  ``r14_farm_eco.rst``
+r14   ec_farm    ECO, hold twins        +5.3       0        -12.3    n/a        0      43,713  n/a        0235a39  ``r14_farm_eco.rst``
+r14   ec_farm    sign-off, OPEN         +5.0       0        -2.3     0          0      43,713  7,016      0235a39  ``r14_farm_eco.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================

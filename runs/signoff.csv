@@ -28,9 +28,9 @@ ec_farm,core_area_um2,69256.7
 ec_farm,die_area_um2,69493.1
 ec_farm,excepted_endpoints,0
 ec_farm,exceptions,1
-ec_farm,hold_slack_ns,-0.016869
+ec_farm,hold_slack_ns,-0.002252
 ec_farm,period_ns,1.25
-ec_farm,power_mw,156.385
+ec_farm,power_mw,156.378
 ec_farm,setup_slack_ns,0.005037
 ec_farm,synth_cells,36623
 ec_farm,timed_endpoints,36816

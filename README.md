@@ -34,16 +34,17 @@ corner a session (r11).
 The top `ec_farm` is routed in detail and not signed off (r14). Its
 detailed route had stalled in the spine (r10 to r12); the top's placement
 now spreads the cells again after repair, and the router ended with zero
-violations (r13). The ECO stage (`make farm-eco`) then swaps 7 cells for
-their SL twins of the same footprint, which keeps every wire (r14). A whole
+violations (r13). The ECO stage (`make farm-eco`) then swaps 203 cells for
+twins of the same footprint, 7 to SL for setup and 196 to R for hold,
+which keeps every wire (r14). A whole
 `signoff run signoff/ec_farm.toml` on that database ends `SIGNOFF OPEN
 ec_farm: 26 passed; open: ir, slack, electrical` (r14). Setup is met (+5.0
 ps at SS), equiv and rtl prove the final netlist against the synthesised
 one and the RTL, and routing, drc, lvs, power, clocks and the rest pass.
 Three checks stay open, each in `signoff/pending` with its figure:
 
-- slack: hold misses by 16.9 ps at SS, 14.4 ps at TT and 10.8 ps at FF,
-  all inside `u_config`.
+- slack: hold misses at FF by 2.3 ps on 3 partition inputs (it was
+  -16.9 ps at SS inside `u_config` before the ECO).
 - electrical: 330 pins over the 320 ps slew limit at SS.
 - ir: 4.77% on VDD against the top's 2.5%. This row starts with 'tool:'.
   Sign-off's analysis puts each partition's whole power on one node at the
@@ -52,10 +53,11 @@ Three checks stay open, each in `signoff/pending` with its figure:
   passes: 0.95% at the top's cells, 2.22% at any cell against 3%, and 2.07%
   as the top's share at the partitions' cells (r14).
 
-Hold and slew need new cells, and so new wires. The router does not keep a
-routed net's wires, and an ECO that added those cells and routed the whole
-top again ended with one violation and setup -40.5 ps (r14), so it was not
-taken. On the final netlists the lane latencies are 5, 4 and 5 cycles on all
+The last hold misses, the hold misses that flat timing finds on paths out
+of the partitions (up to 10.0 ps at FF), and the slew misses need new cells,
+and so new wires. The router does not keep a routed net's wires, and an ECO
+that added such cells and routed the whole top again ended with one
+violation and setup -40.5 ps (r14), so it was not taken. On the final netlists the lane latencies are 5, 4 and 5 cycles on all
 12 lanes, the four-state reset simulation passes, and all 16 scan chains
 shift exactly (r14). Records r06 to r14 trace the top's back end.
 
@@ -76,19 +78,19 @@ that gave it; runs are recorded in `runs/`.
 
 | Target | Bound | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, func, SS, 5% OCV | 1.25 ns | partition signed off: setup +30.3 ps SS, hold +0.6 ps FF; top after the ECO, sign-off's extraction: setup +5.0 ps SS, hold -16.9 ps SS, -14.4 ps TT, -10.8 ps FF (inside `u_config`) | r07 (dbdc650); r14 whole sign-off run of the top (351b3b3) | partition met; top setup met, hold open |
+| Core clock, func, SS, 5% OCV | 1.25 ns | partition signed off: setup +30.3 ps SS, hold +0.6 ps FF; top after the ECO, sign-off's extraction: setup +5.0 ps SS, hold met at SS and TT, -2.3 ps at FF on 3 partition inputs | r07 (dbdc650); r14 whole sign-off run of the top (0235a39) | partition met; top setup met, hold open at FF |
 | AXI4-Lite clock | 2.5 ns, edge-aligned | tree stage: cfg_clk registers' mean 787.1 ps against 772.0 ps for clk in the north band (25 delay buffers at the cfg_clk root); routed top: 99 cfg_clk port registers 746.9 to 755.6 ps at SS | r13 tree stage (8d2209b), own figures on the r13 final database | met on the routed top; sign-off's slack open |
-| Flat timing across levels | slack not negative | r14 top and partition, sign-off's netlists and SPEF: 77 of 88 rows pass; func setup +5.0 ps SS, hold -16.9 ps SS and -13.7 ps FF; 7 spine segment rows miss hold by 4.2 to 13.7 ps, every segment meets setup | `make flat-timing`, r14 (351b3b3) | setup met; hold open |
+| Flat timing across levels | slack not negative | r14 top after the ECO and partition, sign-off's netlists and SPEF: 78 of 88 rows pass; func setup +5.0 ps SS, hold -6.6 ps SS and -10.0 ps FF; 6 spine segment rows miss hold by 4.8 to 10.0 ps at FF, every segment meets setup | `make flat-timing`, r14 (0235a39) | setup met; hold open |
 | Sustained workload | at least 93.75% of lane-cycles | 99.92% | bench test=workload at d5736a0 | met in RTL simulation |
 | Tiles larger than the buffer | reported | 54.92% | bench test=large_tiles at d5736a0 | limit of the buffer (specification 7.1) |
 | Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r14 final netlists of both levels (42 passed); RTL at d5736a0 | met |
 | Credit latency, every lane | at most 5 cycles, equal | 4 on all 12 lanes | same | met |
 | Bitstream latency, every lane | at most 6 cycles, equal | 5 on all 12 lanes | same | met |
-| SLVT share | at most 28% | partition 9.2%, top 21.6%, farm 12.5% (routed databases) | `make own-figures` on r14 (351b3b3) | met |
+| SLVT share | at most 28% | partition 9.2%, top 21.6%, farm 12.5% (routed databases) | `make own-figures` on r14 (0235a39) | met |
 | Partition starting utilization | 54% | 54.0% | own figures, r07 (dbdc650) | met |
-| Spine and channel | at most 10 um | 9.99 and 9.72 um | own figures on r14 (351b3b3) | met |
-| Skew at port registers | 5% of the period | partition met; top, sign-off's extraction: 463 clk port registers 671.0 to 714.2 ps against a mean of 701.7 ps at SS, 30.7 ps off (28.4 ps TT, 26.4 ps FF); spine within 19.4 ps, partitions within 43.4 ps | own figures on the r14 final database (351b3b3) | met |
-| Static IR drop | 3% per rail (0.5% + 2.5%) | partition 0.19% at TT; top with the partitions joined in (`make ir-flat`): 0.95% (VDD) and 0.98% (VSS) at the top's cells, 2.22% at any cell, 2.07% as the top's share at the partitions' cells, at 156 mW; sign-off's figure, with each partition as one macro: 4.77% on VDD | r07 (dbdc650); r14 (351b3b3) | met by `make ir-flat`; sign-off's figure open as a tool row |
+| Spine and channel | at most 10 um | 9.99 and 9.72 um | own figures on r14 (0235a39) | met |
+| Skew at port registers | 5% of the period | partition met; top, sign-off's extraction: 463 clk port registers 671.0 to 714.2 ps against a mean of 701.7 ps at SS, 30.7 ps off (28.4 ps TT, 26.4 ps FF); spine within 19.4 ps, partitions within 43.4 ps | own figures on the r14 final database (0235a39) | met |
+| Static IR drop | 3% per rail (0.5% + 2.5%) | partition 0.19% at TT; top with the partitions joined in (`make ir-flat`): 0.95% (VDD) and 0.98% (VSS) at the top's cells, 2.22% at any cell, 2.07% as the top's share at the partitions' cells, at 156 mW; sign-off's figure, with each partition as one macro: 4.77% on VDD | r07 (dbdc650); r14 (0235a39) | met by `make ir-flat`; sign-off's figure open as a tool row |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 20, partition 26 and 18 | CI at 12f90e7, r07 (dbdc650) | met |
 | Coverage | 90% lines and branches | top 99.35% and 98.96%, partition 98.92% and 98.57% | signoff coverage at d5736a0, r07 (dbdc650) | met |
 | Synthesized size | 1.5 x the planned cells | partition 28,780 of 72,000, top 36,623 of 45,000 | signoff size at d5736a0 | met |
