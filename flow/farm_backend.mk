@@ -39,9 +39,10 @@ $(FARM_BUILD)/6_1_grt.odb: $(FARM_BUILD)/global_route.sha256
 $(FARM_BUILD)/6_route.odb: $(FARM_BUILD)/route.sha256
 	$(FARM_ORFS) FARM_ROUTE_STEP=detail RUN_SCRIPT=$(FARM_FLOW)/route.tcl RUN_LOG_NAME_STEM=6_route run
 
-# The ECO repairs the routed top's setup by swapping cells for faster twins
-# of the same footprint, and rewrites the final database, DEF, netlist and
-# GDS from the routed database with its wires unchanged.
+# The ECO repairs the routed top's setup and hold by swapping cells for
+# threshold-voltage twins of the same footprint, and rewrites the final
+# database, DEF, netlist and GDS from the routed database with its wires
+# unchanged. Extraction, repair and the swaps run in sessions of their own.
 $(FARM_BUILD)/6_eco.odb: $(FARM_BUILD)/eco.sha256
 	$(FARM_ORFS) FARM_ECO_STEP=extract RUN_SCRIPT=$(FARM_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco_extract run
 	$(FARM_ORFS) FARM_ECO_STEP=repair RUN_SCRIPT=$(FARM_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco run

@@ -65,11 +65,12 @@ Twins only.
   the router's patches from the database in memory. The second repairs and
   writes the list of swaps. The third makes the swaps on the routed
   database with odb's ``swapMaster`` and writes the final database, DEF,
-  netlist and GDS. Both shortcuts were seen to fail at sign-off: written
-  after extraction, with the resizer's swaps made while the global router
-  took its changes, the database had 25 open nets (those of the swapped
-  cells, whose wires the swaps had removed) and thousands of spacing
-  markers. ``make farm-eco`` on r13: 7 cells swapped to SL
+  netlist and GDS. A database written in one session after extraction,
+  with the resizer's swaps made while the global router took its changes,
+  failed sign-off with 25 open nets and thousands of spacing markers. With
+  the extraction in a session of its own, the written DEF still lacked the
+  wires of the 25 nets on the swapped cells, so the swaps moved to a
+  session of their own as well. ``make farm-eco`` on r13: 7 cells swapped to SL
   (``u_queue/u_record_fifo/read_pointer[0,2]``, three gates in
   ``u_queue`` and two buffers in ``u_merge/u_skid``), setup from -14.5
   to +5.3 ps on the flow's extraction.
@@ -91,10 +92,13 @@ Twins for hold.
   session with the same swaps did not (+5.3 ps), so the stage times them
   in the session that writes the database.
 
-The ECO's extraction gives every cut layer the platform's resistance
-(``set_cut_resistances``, from ``setRC.tcl``). Its SPEF of the r13
-database then equals sign-off's in every net's total resistance and
-capacitance (own comparison of the two files, 44,082 nets). A scratch
+The routed database already carries the platform's cut resistances
+(V1 17.2 ohm, V4 11.8 ohm, V6 8.2 ohm a cut, read from it in a scratch
+session), the values that sign-off sets, so the ECO's SPEF of the r13
+database equals sign-off's in every net's total resistance and
+capacitance (own comparison of the two files, 44,082 nets). A procedure
+that set them again from ``setRC.tcl`` (commit 351b3b3) gave a SPEF equal
+to one extracted without it, line for line, and was taken out again. A scratch
 session with sign-off's SS parasitics read the same 376 pins over the
 320 ps slew limit as the ECO's own report, and the same 464.7 ps at
 ``wire10844/A`` as sign-off, so the slew misses of r13 were visible to the
@@ -195,6 +199,13 @@ parasitics in that session, 757 are the tree's dummy loads
 with a routed wire. The other four are the SRAM gate's delay cells, whose
 nets sign-off's SPEF names with their hierarchy twice, so those four nets
 are timed without wires.
+
+Picture
+=======
+
+The r14 layout is r13's with 203 masters swapped for twins of the same
+footprint, and no shape moved, so no new picture was drawn:
+``runs/ec_farm_r13_route.png`` shows it.
 
 Sign-off of the r14 top
 =======================

@@ -35,31 +35,14 @@ except ImportError:
                            os.path.abspath(__file__), *sys.argv[1:]])
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+from sim_common import Report
 
 PARTITION   = "ec_cluster"
 NETS        = {"VDD": "POWER", "VSS": "GROUND"}
 SOURCE_UM   = 1.6    # a feed point covers the width of an M9 strap
 TOP_LIMIT   = 2.5    # % of the supply at the top's own cells
 ALL_LIMIT   = 3.0    # % of the supply at any cell, per rail, all levels
-
-
-class Report:
-
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def line(self, ok, group, name, detail):
-        status = "PASS" if ok else "FAIL"
-        print(f"{status:<5} {group:<8} {name:<28} {detail}", flush=True)
-        if ok:
-            self.passed += 1
-        else:
-            self.failed += 1
-
-    def close(self):
-        print(f"{self.passed} passed, {self.failed} failed", flush=True)
-        return 0 if self.failed == 0 and self.passed > 0 else 1
 
 
 def plain(name):
@@ -258,7 +241,7 @@ def main():
     parser.add_argument("--work", default=os.path.join(build, "own", "ir_flat"))
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(8, 28)
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
     flow_home = os.environ.get("FLOW_HOME", "")

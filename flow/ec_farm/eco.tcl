@@ -32,11 +32,11 @@ set_thread_count 8
 
 set block [ord::get_db_block]
 partition_hold_margin
-set_cut_resistances
 
-# The extraction runs in a session of its own, since extract_parasitics
+# The database carries the platform's cut resistances, so this extraction
+# equals sign-off's. It runs in a session of its own, since extract_parasitics
 # drops the router's patches from the database in memory: a database written
-# after it had 25 open nets and thousands of spacing markers at sign-off.
+# after it had thousands of spacing markers at sign-off.
 # Its SPEF is read for each corner, since read once it serves the first
 # corner only.
 set spef $objects/6_eco_before.spef

@@ -24,26 +24,6 @@ proc read_constraints {} {
     set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 
-# The platform's estimate (setRC.tcl) gives each cut layer a resistance in
-# kilohms, which the technology LEF leaves out and the extractor reads from
-# the layer. Without it, the r13 ECO's extraction found 173 pins over the slew
-# limit with a 10% margin where sign-off found 330 without one.
-proc set_cut_resistances {} {
-    set file $::env(PLATFORM_DIR)/setRC.tcl
-    set source [open $file]
-    set count 0
-    foreach line [split [read $source] \n] {
-        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
-            [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-            incr count
-        }
-    }
-    close $source
-    if {$count == 0} {
-        utl::error FLW 717 "no cut resistance found in $file"
-    }
-}
-
 # A tool report into the stage's report folder; the script runs at the top
 # level, since tee would join its lines into one command.
 proc write_report {name script} {

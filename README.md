@@ -125,7 +125,7 @@ constraint, SRAM and supply checks, the floorplan rules, and `signoff run
 | `make cluster-views` | partition LEF and Liberty from the placed database, ideal clock, in `build/ec_cluster/place_views` (for the top's early runs) |
 | `make cluster-views-final` | partition LEF and Liberty from the routed database and sign-off's extraction of it, one corner a session, beside the final database |
 | `make farm-cts`, `make farm-repair`, `make farm-global-route`, `make farm-route` | top through its clock tree, repair on its first global route, a global route of the repaired top in a session of its own, and detailed route with its GDS |
-| `make farm-eco` | setup repair on the routed top by swapping cells for faster twins of the same footprint, with every wire kept, and the final database, DEF, netlist and GDS written again |
+| `make farm-eco` | setup and hold repair on the routed top by swapping cells for threshold-voltage twins of the same footprint, with every wire kept, and the final database, DEF, netlist and GDS written again |
 | `make farm-power-sources` | bump feed points for the top's sign-off, from its power grid stage |
 | `make flat-timing`, `make lane-latency`, `make own-figures` | flat timing across levels, per-lane latencies, and the layout figures that sign-off leaves out |
 | `make ir-flat` | static drop of the top with every partition's cells, SRAMs and grid joined in, which stands in for sign-off's drop figure of the top (see `ec_farm:ir` in `signoff/pending`) |
