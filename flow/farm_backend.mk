@@ -3,7 +3,7 @@
 # =============================================================================
 
 # Included after farm.mk, whose ORFS call, views and fingerprints it shares.
-FARM_CTS_INPUTS          = $(FARM_BUILD)/4_place.odb $(FARM_FLOW)/cts.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
+FARM_CTS_INPUTS          = $(FARM_BUILD)/4_place.odb $(FARM_FLOW)/cts.tcl $(FARM_FLOW)/session.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
 FARM_REPAIR_INPUTS       = $(FARM_BUILD)/5_cts.odb $(FARM_FLOW)/route.tcl $(FARM_FLOW)/session.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)

@@ -50,20 +50,6 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 
-proc timing_report {name} {
-    write_report $name {
-        report_tns
-        report_wns
-        report_worst_slack -max
-        report_worst_slack -min
-        report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
-        report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
-        report_checks -path_delay max -fields {slew cap fanout} -digits 1
-        report_checks -path_delay min -fields {slew cap fanout} -digits 1
-        report_check_types -max_slew -max_capacitance -violators
-    }
-}
-
 # The swaps are made and timed on the routed database in a session of their
 # own. Made by the resizer, with the global router taking its changes, they
 # removed the wires of the 25 nets on the 7 swapped cells, and that session

@@ -37,10 +37,19 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 source [file dirname [info script]]/session.tcl
+
+# Without their driving cells the inputs switch with no slew and no drive
+# delay, so hold from an input port reads lower here than at sign-off: on r14
+# the worst was bs_tready to u_merge/u_skid/read_pointer[3] at -14.6 ps (SS),
+# which sign-off, with the SDC's driving cells, read as met. The model's hold
+# arcs on those inputs take the same figures, and its user's driver adds to
+# them. The report names the worst paths.
 write_report 7_views_${corner}_timing.rpt {
     report_worst_slack -max
     report_worst_slack -min
     report_parasitic_annotation
+    report_checks -path_delay min -group_path_count 6 -endpoint_path_count 1 -format end
+    report_checks -path_delay min -fields {slew cap} -digits 1
 }
 
 # The model carries the top's own clock latency; its user adds the source's.
