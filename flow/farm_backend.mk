@@ -3,7 +3,7 @@
 # =============================================================================
 
 # Included after farm.mk, whose ORFS call, views and fingerprints it shares.
-FARM_CTS_INPUTS          = $(FARM_BUILD)/4_place.odb $(FARM_FLOW)/cts.tcl $(FARM_FLOW)/session.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
+FARM_CTS_INPUTS          = $(FARM_BUILD)/4_place.odb $(FARM_FLOW)/cts.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
 FARM_REPAIR_INPUTS       = $(FARM_BUILD)/5_cts.odb $(FARM_FLOW)/route.tcl $(FARM_FLOW)/session.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
@@ -12,14 +12,22 @@ FARM_GLOBAL_ROUTE_INPUTS = $(FARM_BUILD)/6_1_repair.odb $(FARM_FLOW)/route.tcl $
 FARM_ROUTE_INPUTS        = $(FARM_BUILD)/6_1_grt.odb $(FARM_FLOW)/route.tcl $(FARM_FLOW)/session.tcl $(FARM_FLOW)/final_outputs.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
 
-FARM_ECO_INPUTS          = $(FARM_BUILD)/6_route.odb $(FARM_FLOW)/eco.tcl $(FARM_FLOW)/final_outputs.tcl $(FARM_FLOW)/session.tcl \
+FARM_ECO_INPUTS          = $(FARM_BUILD)/6_route.odb $(FARM_FLOW)/eco.tcl $(FARM_FLOW)/eco_session.tcl $(FARM_FLOW)/final_outputs.tcl $(FARM_FLOW)/session.tcl \
                            $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
 $(eval $(call farm_fingerprint,cts,$(FARM_CTS_INPUTS)))
 $(eval $(call farm_fingerprint,repair,$(FARM_REPAIR_INPUTS)))
 $(eval $(call farm_fingerprint,global_route,$(FARM_GLOBAL_ROUTE_INPUTS)))
 $(eval $(call farm_fingerprint,route,$(FARM_ROUTE_INPUTS)))
+FARM_ECO_WIRES_INPUTS    = $(FARM_BUILD)/6_eco.odb $(FARM_FLOW)/eco_wires.tcl $(FARM_FLOW)/eco_route.py $(FARM_FLOW)/eco_session.tcl $(FARM_FLOW)/final_outputs.tcl \
+                           $(FARM_FLOW)/session.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
+                           $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
 $(eval $(call farm_fingerprint,eco,$(FARM_ECO_INPUTS)))
+FARM_ECO_FINAL_INPUTS    = $(FARM_BUILD)/6_eco_wires.odb $(FARM_FLOW)/eco.tcl $(FARM_FLOW)/eco_session.tcl $(FARM_FLOW)/final_outputs.tcl $(FARM_FLOW)/session.tcl \
+                           $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
+                           $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib)
+$(eval $(call farm_fingerprint,eco_wires,$(FARM_ECO_WIRES_INPUTS)))
+$(eval $(call farm_fingerprint,eco_final,$(FARM_ECO_FINAL_INPUTS)))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -43,10 +51,37 @@ $(FARM_BUILD)/6_route.odb: $(FARM_BUILD)/route.sha256
 # threshold-voltage twins of the same footprint, and rewrites the final
 # database, DEF, netlist and GDS from the routed database with its wires
 # unchanged. Extraction, repair and the swaps run in sessions of their own.
+FARM_ECO = $(FARM_ORFS) RUN_SCRIPT=$(FARM_FLOW)/eco.tcl
 $(FARM_BUILD)/6_eco.odb: $(FARM_BUILD)/eco.sha256
-	$(FARM_ORFS) FARM_ECO_STEP=extract RUN_SCRIPT=$(FARM_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco_extract run
-	$(FARM_ORFS) FARM_ECO_STEP=repair RUN_SCRIPT=$(FARM_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco run
-	$(FARM_ORFS) FARM_ECO_STEP=apply RUN_SCRIPT=$(FARM_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco_apply run
+	$(FARM_ECO) FARM_ECO_IN=6_route.odb FARM_ECO_OUT=6_eco.odb FARM_ECO_STEP=extract RUN_LOG_NAME_STEM=6_eco_extract run
+	$(FARM_ECO) FARM_ECO_IN=6_route.odb FARM_ECO_OUT=6_eco.odb FARM_ECO_STEP=repair RUN_LOG_NAME_STEM=6_eco run
+	$(FARM_ECO) FARM_ECO_IN=6_route.odb FARM_ECO_OUT=6_eco.odb FARM_ECO_STEP=apply RUN_LOG_NAME_STEM=6_eco_apply run
+
+# The wire ECO adds the cells that slew and the remaining hold misses need,
+# routes only the nets that it changed, and rewrites the final database,
+# DEF, netlist and GDS (eco_wires.tcl, eco_route.py). A route pass that
+# leaves violations is followed by one that routes again the nets they name,
+# up to three passes; a pass that fails otherwise stops the stage.
+FARM_ECO_WIRES = $(FARM_ORFS) RUN_SCRIPT=$(FARM_FLOW)/eco_wires.tcl
+$(FARM_BUILD)/6_eco_wires.odb: $(FARM_BUILD)/eco_wires.sha256
+	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=extract FARM_ECO_WIRES_IN=6_eco.odb RUN_LOG_NAME_STEM=6_eco_wires_extract run
+	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=repair FARM_ECO_WIRES_IN=6_eco.odb RUN_LOG_NAME_STEM=6_eco_wires_repair run
+	rm -f $(FARM_BUILD)/6_eco_wires_routed*.odb
+	for pass in 1 2 3; do \
+	  $(FARM_ORFS) FARM_ECO_ROUTE_PASS=$$pass RUN_SCRIPT=$(FARM_FLOW)/eco_route.py RUN_LOG_NAME_STEM=6_eco_wires_route_pass$$pass run \
+	    || test -f $(FARM_BUILD)/6_eco_wires_routed-pass$$pass.odb || exit 1; \
+	  test -f $(FARM_BUILD)/6_eco_wires_routed.odb && break; \
+	done; test -f $(FARM_BUILD)/6_eco_wires_routed.odb
+	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=extract FARM_ECO_WIRES_IN=6_eco_wires_routed.odb RUN_LOG_NAME_STEM=6_eco_wires_extract_routed run
+	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=final FARM_ECO_WIRES_IN=6_eco_wires_routed.odb RUN_LOG_NAME_STEM=6_eco_wires_final run
+
+# The twin swaps again on the wire ECO's database, whose new wires and
+# buffers changed the timing of the paths through them; its database and
+# outputs are the top's final ones.
+$(FARM_BUILD)/6_eco_final.odb: $(FARM_BUILD)/eco_final.sha256
+	$(FARM_ECO) FARM_ECO_IN=6_eco_wires.odb FARM_ECO_OUT=6_eco_final.odb FARM_ECO_STEP=extract RUN_LOG_NAME_STEM=6_eco_final_extract run
+	$(FARM_ECO) FARM_ECO_IN=6_eco_wires.odb FARM_ECO_OUT=6_eco_final.odb FARM_ECO_STEP=repair RUN_LOG_NAME_STEM=6_eco_final run
+	$(FARM_ECO) FARM_ECO_IN=6_eco_wires.odb FARM_ECO_OUT=6_eco_final.odb FARM_ECO_STEP=apply RUN_LOG_NAME_STEM=6_eco_final_apply run
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -57,7 +92,7 @@ farm-cts:          $(FARM_BUILD)/5_cts.odb
 farm-repair:       $(FARM_BUILD)/6_1_repair.odb
 farm-global-route: $(FARM_BUILD)/6_1_grt.odb
 farm-route:        $(FARM_BUILD)/6_route.odb
-farm-eco:          $(FARM_BUILD)/6_eco.odb
+farm-eco:          $(FARM_BUILD)/6_eco_final.odb
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -69,7 +104,7 @@ FARM_SIGNOFF      ?= build/signoff/ec_farm
 FARM_VIEW_CORNERS := slow typical fast
 farm_view_spef     = $(abspath $(FARM_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)).spef)
 
-$(FARM_BUILD)/views.done: $(FARM_BUILD)/6_eco.odb $(FARM_FLOW)/views.tcl $(FARM_FLOW)/session.tcl $(FARM_SDC) \
+$(FARM_BUILD)/views.done: $(FARM_BUILD)/6_eco_final.odb $(FARM_FLOW)/views.tcl $(FARM_FLOW)/session.tcl $(FARM_SDC) \
                           $(addprefix $(FARM_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef)
 	$(foreach corner,$(FARM_VIEW_CORNERS),$(FARM_ORFS) FARM_VIEW_CORNER=$(corner) FARM_VIEW_SPEF=$(call farm_view_spef,$(corner)) \
 	  RUN_SCRIPT=$(FARM_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$(corner) run &&) true

@@ -8,11 +8,29 @@
 # Repair sees setup at the slow corner and hold at the fast one together. The
 # partition's fast view lies beside its slow one; the queue SRAM has one view.
 source $::env(PLATFORM_TCL)
-source [file dirname [info script]]/session.tcl
-read_flow_corners
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib [string map {_SS_ _FF_ _slow.lib _fast.lib} $::env(LIB_FILES)] {
+    read_liberty -corner fast $lib
+}
 read_db $::env(RESULTS_DIR)/4_place.odb
 
-# Constraints and reports as in the routed steps (session.tcl)
+# The SDC's flow-only hold multicycle from scan_en to cfg_clk counts launch
+# (clk) cycles, which puts the hold check 3.75 ns after launch, and repair
+# would pad every cfg_clk scan enable by 3 ns. Counted in cycles of the
+# capturing cfg_clk, as the setup multicycle of 4 is, the check sits at the
+# launch edge.
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+}
+
+proc write_report {name script} {
+    tee -quiet -file $::env(REPORTS_DIR)/$name [list uplevel #0 $script]
+}
+
 read_constraints
 
 source [file dirname [info script]]/layers.tcl

@@ -6,19 +6,25 @@
 # setup and hold are repaired by swapping cells for their twins only. The
 # L, R and SL twins share footprint and pins, so every wire stays as routed
 # and only the database, DEF, netlist and GDS are written again.
+# It runs twice: on the route stage's database (FARM_ECO_IN=6_route.odb,
+# FARM_ECO_OUT=6_eco.odb), and on the wire ECO's (eco_wires.tcl) as the last
+# stage (6_eco_wires.odb to 6_eco_final.odb), whose new wires change the
+# timing of the paths through them.
 
 # -----------------------------------------------------------------------------
 # Corners, database and constraints
 # -----------------------------------------------------------------------------
 source $::env(PLATFORM_TCL)
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/eco_session.tcl
 read_flow_corners
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set objects $::env(OBJECTS_DIR)
 file mkdir $reports $objects
-read_db $results/6_route.odb
+set stem [file rootname $::env(FARM_ECO_OUT)]
+read_db $results/$::env(FARM_ECO_IN)
 source [file dirname [info script]]/final_outputs.tcl
 
 # The routing steps' constraints, with the flow-only hold multicycle and the
@@ -39,7 +45,7 @@ partition_hold_margin
 # after it had thousands of spacing markers at sign-off.
 # Its SPEF is read for each corner, since read once it serves the first
 # corner only.
-set spef $objects/6_eco_before.spef
+set spef $objects/${stem}_before.spef
 if {$::env(FARM_ECO_STEP) eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -54,7 +60,7 @@ foreach corner {slow fast} {
 # own. Made by the resizer, with the global router taking its changes, they
 # removed the wires of the 25 nets on the 7 swapped cells, and that session
 # then read a setup slack of -3,855 ps that a fresh one did not.
-set swaps $objects/6_eco_swaps.txt
+set swaps $objects/${stem}_swaps.txt
 if {$::env(FARM_ECO_STEP) eq "apply"} {
     set block [ord::get_db_block]
     set source [open $swaps]
@@ -72,10 +78,10 @@ if {$::env(FARM_ECO_STEP) eq "apply"} {
     }
     close $source
     utl::info FLW 910 "ECO: $count cells swapped for their twins"
-    timing_report 6_eco_after.rpt
+    timing_report ${stem}_after.rpt
     lassign [worst_slacks] setup_after hold_after
     utl::info FLW 906 [format "routed top after the ECO: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
-    write_db $results/6_eco.odb
+    write_db $results/$::env(FARM_ECO_OUT)
     write_final_outputs $results
     exit
 }
@@ -83,7 +89,7 @@ if {$::env(FARM_ECO_STEP) eq "apply"} {
 # -----------------------------------------------------------------------------
 # Timing of the routed top
 # -----------------------------------------------------------------------------
-timing_report 6_eco_before.rpt
+timing_report ${stem}_before.rpt
 lassign [worst_slacks] setup_before hold_before
 utl::info FLW 903 [format "routed top before the ECO: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 

@@ -15,7 +15,15 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 read_db $results/[dict get {repair 5_cts.odb global 6_1_repair.odb detail 6_1_grt.odb} $step]
 
-open_routed_step 4
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/layers.tcl
+set_wire_rc -clock -layer M5
+source [file dirname [info script]]/regions.tcl
+
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+set_thread_count 4
 
 set block [ord::get_db_block]
 

@@ -30,38 +30,6 @@ proc write_report {name script} {
     tee -quiet -file $::env(REPORTS_DIR)/$name [list uplevel #0 $script]
 }
 
-# The routed steps' set-up after their database: the built tree, the SDC with
-# the flow's hold multicycle, the wire layers and parasitics, the regions that
-# new cells join, and the cells that repair may use.
-set ::farm_flow_dir [file dirname [file normalize [info script]]]
-proc open_routed_step {threads} {
-    set ::clock_tree_built 1
-    read_constraints
-    set_propagated_clock [all_clocks]
-    uplevel #0 [list source $::farm_flow_dir/layers.tcl]
-    set_wire_rc -clock -layer M5
-    uplevel #0 [list source $::farm_flow_dir/regions.tcl]
-    set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
-    set_thread_count $threads
-}
-
-# Timing of a routed database on its extraction: slacks, the worst paths
-# and the slew and capacitance misses, with further reports after them.
-proc timing_report {name {more {}}} {
-    write_report $name [string cat {
-        report_tns
-        report_wns
-        report_worst_slack -max
-        report_worst_slack -min
-        report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
-        report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
-    } $more {
-        report_checks -path_delay max -fields {slew cap fanout} -digits 1
-        report_checks -path_delay min -fields {slew cap fanout} -digits 1
-        report_check_types -max_slew -max_capacitance -violators
-    }]
-}
-
 # Worst setup and hold slack in picoseconds
 proc worst_slacks {} {
     list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]

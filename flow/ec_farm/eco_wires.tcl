@@ -1,0 +1,326 @@
+# =============================================================================
+# eco_wires.tcl  ECO with new cells on the routed top
+# =============================================================================
+
+# After the twin swaps (eco.tcl), the hold misses that no swap mends and the
+# pins over the slew limit need new cells, and so new wires. This ECO keeps
+# every wire whose net is unchanged and routes only the changed nets
+# (eco_route.py). It runs in sessions of its own:
+#   FARM_ECO_WIRES_STEP=extract  extraction of the input database
+#   FARM_ECO_WIRES_STEP=repair   slew and hold repair on that extraction,
+#                                placement of the new cells, fill, and the
+#                                list of nets to route
+#   (eco_route.py)               detailed route of those nets alone
+#   FARM_ECO_WIRES_STEP=extract  extraction of the routed database
+#   FARM_ECO_WIRES_STEP=final    timing on that extraction and final outputs
+# FARM_ECO_WIRES_IN names the step's input database in the results folder.
+
+source $::env(PLATFORM_TCL)
+source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/eco_session.tcl
+read_flow_corners
+
+set step    $::env(FARM_ECO_WIRES_STEP)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set objects $::env(OBJECTS_DIR)
+file mkdir $reports $objects
+set input   $::env(FARM_ECO_WIRES_IN)
+read_db $results/$input
+source [file dirname [info script]]/final_outputs.tcl
+
+# Extraction in a session of its own, since extract_parasitics drops the
+# router's patches from the database in memory (see eco.tcl).
+set spef $objects/[file rootname $input].spef
+if {$step eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    exit
+}
+
+open_routed_step 4
+set block [ord::get_db_block]
+partition_hold_margin
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+
+# -----------------------------------------------------------------------------
+# Hold margin at the registers that the partitions' outputs feed
+# -----------------------------------------------------------------------------
+# Flat timing of r14 (both levels' netlists and sign-off's SPEF) read hold
+# 10 to 20 ps worse on the paths from the partitions' outputs into the spine
+# rows than the top does with the partition's timing view: at FF, -10.0 ps
+# on the se bitstream and -5.8 ps on the se credit, which the top read as met.
+# The registers that those outputs feed take 20 ps more hold uncertainty, as
+# the partitions' own clock pins do (partition_hold_margin). This margin only
+# tightens the checks and is the flow's alone.
+set partition_outputs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ec_cluster"} continue
+    foreach pin [get_pins [$inst getName]/*] {
+        if {[get_property $pin direction] eq "output"} { lappend partition_outputs $pin }
+    }
+}
+set partition_output_loads {}
+foreach path_end [find_timing_paths -path_delay min -through $partition_outputs \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend partition_output_loads [lindex [[$path_end path] pins] 0]
+}
+set partition_output_loads [lsort -unique $partition_output_loads]
+set partition_output_clocks {}
+foreach pin $partition_output_loads {
+    if {[$pin is_top_level_port]} continue
+    set clock [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+    if {$clock ne ""} { lappend partition_output_clocks $clock }
+}
+set_clock_uncertainty -hold 20 $partition_output_clocks
+set partition_reports {
+    report_checks -path_delay min -to $::partition_inputs -group_path_count 10 -endpoint_path_count 1 -format end
+    report_checks -path_delay min -to $::partition_output_loads -group_path_count 10 -endpoint_path_count 1 -format end
+}
+utl::info FLW 920 "ECO: [llength $partition_output_loads] endpoints fed by partition outputs, [llength $partition_output_clocks] clock pins with the 20 ps hold margin"
+
+if {$step eq "final"} {
+    timing_report 6_eco_wires_after.rpt $partition_reports
+    lassign [worst_slacks] setup_after hold_after
+    utl::info FLW 921 [format "routed top after the wire ECO: setup %.1f ps, hold %.1f ps (flow margins)" $setup_after $hold_after]
+    write_db $results/6_eco_wires.odb
+    write_final_outputs $results
+    exit
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+timing_report 6_eco_wires_before.rpt $partition_reports
+lassign [worst_slacks] setup_before hold_before
+utl::info FLW 922 [format "routed top before the wire ECO: setup %.1f ps, hold %.1f ps (flow margins)" $setup_before $hold_before]
+
+# Every cell and net as routed
+set fill_pattern {^(DECAPx[0-9]+|FILLER|FILLERxp5)_ASAP7_75t_(L|R|SL)$}
+array set cell_before {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_before([$inst getName]) [list [$master getName] [$master getWidth] [$master getHeight] \
+        {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    lsort $pins
+}
+array set pins_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins_before([$net getName]) [net_pins $net]
+}
+
+# The fill makes way for the new cells and is put back where it fits: each
+# decap carries M1 shapes that the routed wires keep clear of, so no decap
+# is moved, and the gaps take plain fillers.
+set fill_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp $fill_pattern [$master getName]]} continue
+    lappend fill_cells [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+}
+utl::info FLW 923 "ECO: [llength $fill_cells] fill cells taken out"
+
+set_global_routing_layer_adjustment M2-M5 0.10
+set_global_routing_layer_adjustment M6-M7 0.0
+global_route -start_incremental
+
+# Slew and capacitance first, then hold; setup is met on the input and is
+# only guarded. The hold delay cells, which the platform bars, are free here
+# as in the route stage.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -setup_margin 0 -hold_margin 5 -verbose
+
+# Placement of the new and resized cells alone: every other cell is locked.
+# New cells join the nearest placement region, as in the route stage; the
+# locked cells stay where they are.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![info exists cell_before([$inst getName])]} { lappend new_cells $inst }
+}
+set ungrouped 0
+foreach inst $new_cells {
+    if {[$inst getGroup] eq "NULL"} { incr ungrouped }
+}
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {![info exists cell_before($name)]} continue
+    lassign $cell_before($name) old_master width height
+    if {$width == [$master getWidth] && $height == [$master getHeight]} {
+        $inst setPlacementStatus LOCKED
+    } else {
+        incr resized
+    }
+}
+join_regions
+utl::info FLW 924 "ECO: [llength $new_cells] new cells ($ungrouped joined a region) and $resized resized cells to place"
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cell_before($name)]} {
+        $inst setPlacementStatus [lindex $cell_before($name) 6]
+    }
+}
+global_route -end_incremental
+
+# Fill back where no cell now stands, then plain fillers in the gaps
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set changed_boxes [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[info exists cell_before($name)]} {
+        lassign $cell_before($name) m w h x y
+        lassign [$inst getLocation] nx ny
+        if {$x == $nx && $y == $ny && $w == [[$inst getMaster] getWidth]} continue
+    }
+    set box [$inst getBBox]
+    for {set row [$box yMin]} {$row < [$box yMax]} {incr row $row_height} {
+        dict lappend changed_boxes $row [list [$box xMin] [$box xMax]]
+    }
+}
+set restored 0
+set lost {}
+foreach record $fill_cells {
+    lassign $record name master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    set x2 [expr {$x + [$master getWidth]}]
+    set clear 1
+    if {[dict exists $changed_boxes $y]} {
+        foreach box [dict get $changed_boxes $y] {
+            lassign $box bx1 bx2
+            if {$bx1 < $x2 && $bx2 > $x} {
+                set clear 0
+                break
+            }
+        }
+    }
+    if {!$clear} {
+        lappend lost [list $x $x2 $y $orient]
+        continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+utl::info FLW 925 "ECO: $restored of [llength $fill_cells] fill cells put back"
+
+# The sites of the fill cells that were not put back, less the new cells,
+# take plain fillers (no M1 shapes), widest first.
+set filler     [[ord::get_db] findMaster FILLER_ASAP7_75t_L]
+set filler_xp5 [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_L]
+set site_width [$filler_xp5 getWidth]
+set added 0
+foreach piece $lost {
+    lassign $piece x x2 y orient
+    set pieces [list [list $x $x2]]
+    foreach box [dict get $changed_boxes $y] {
+        lassign $box bx1 bx2
+        set next {}
+        foreach part $pieces {
+            lassign $part px1 px2
+            if {$bx2 <= $px1 || $bx1 >= $px2} {
+                lappend next $part
+                continue
+            }
+            if {$bx1 > $px1} { lappend next [list $px1 $bx1] }
+            if {$bx2 < $px2} { lappend next [list $bx2 $px2] }
+        }
+        set pieces $next
+    }
+    foreach part $pieces {
+        lassign $part px1 px2
+        if {($px2 - $px1) % $site_width} {
+            utl::error FLW 927 "ECO fill: a gap of [expr {$px2 - $px1}] dbu at ($px1, $y) is off the site grid"
+        }
+        for {set at $px1} {$at < $px2} {incr at [$master getWidth]} {
+            set master [expr {$px2 - $at >= [$filler getWidth] ? $filler : $filler_xp5}]
+            set inst [odb::dbInst_create $block $master ECO_FILL_$added]
+            $inst setOrient $orient
+            $inst setLocation $at $y
+            $inst setPlacementStatus PLACED
+            incr added
+        }
+    }
+}
+utl::info FLW 928 "ECO: $added fillers in the gaps"
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Nets to route
+# -----------------------------------------------------------------------------
+# A net is routed again if it is new, if its pins changed, if a cell on it
+# moved or changed footprint, or if it has lost its wires; the others keep
+# theirs.
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists cell_before($name)]} continue
+    lassign $cell_before($name) m w h x y orient
+    lassign [$inst getLocation] nx ny
+    if {$nx != $x || $ny != $y || $orient ne [$inst getOrient] || $w != [[$inst getMaster] getWidth]} {
+        dict set moved $name 1
+    }
+}
+set route_nets {}
+set counts [dict create new 0 pins 0 moved 0 unwired 0]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [net_pins $net]
+    if {[llength $pins] < 2} continue
+    set why ""
+    if {![info exists pins_before($name)]} {
+        set why new
+    } elseif {$pins ne $pins_before($name)} {
+        set why pins
+    } else {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} { set why moved; break }
+        }
+        if {$why eq "" && [$net getWire] eq "NULL"} { set why unwired }
+    }
+    if {$why eq ""} continue
+    dict incr counts $why
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend route_nets $name
+}
+utl::info FLW 926 "ECO: [llength $route_nets] nets to route ($counts)"
+set list [open $objects/6_eco_wires_nets.txt w]
+puts $list [join $route_nets \n]
+close $list
+
+# The new, moved and resized cells, whose pins the route must reach past
+# the wires that it keeps (eco_route.py)
+set placed_cells [dict keys $moved]
+foreach inst $new_cells {
+    if {![regexp $fill_pattern [[$inst getMaster] getName]]} { lappend placed_cells [$inst getName] }
+}
+set list [open $objects/6_eco_wires_cells.txt w]
+puts $list [join $placed_cells \n]
+close $list
+
+report_design_area
+write_db $results/6_eco_wires_placed.odb
