@@ -61,19 +61,26 @@ $(FARM_BUILD)/6_eco.odb: $(FARM_BUILD)/eco.sha256
 # routes only the nets that it changed, and rewrites the final database,
 # DEF, netlist and GDS (eco_wires.tcl, eco_route.py). A route pass that
 # leaves violations is followed by one that routes again the nets they name,
-# up to three passes; a pass that fails otherwise stops the stage.
+# up to three passes; a pass that fails otherwise stops the stage. The
+# second round repairs on the first round's routed extraction.
 FARM_ECO_WIRES = $(FARM_ORFS) RUN_SCRIPT=$(FARM_FLOW)/eco_wires.tcl
-$(FARM_BUILD)/6_eco_wires.odb: $(FARM_BUILD)/eco_wires.sha256
-	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=extract FARM_ECO_WIRES_IN=6_eco.odb RUN_LOG_NAME_STEM=6_eco_wires_extract run
-	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=repair FARM_ECO_WIRES_IN=6_eco.odb RUN_LOG_NAME_STEM=6_eco_wires_repair run
-	rm -f $(FARM_BUILD)/6_eco_wires_routed*.odb
+# $(call farm_eco_wires_round,input database,output stem)
+define farm_eco_wires_round
+	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=extract FARM_ECO_WIRES_IN=$(1) FARM_ECO_WIRES_OUT=$(2) RUN_LOG_NAME_STEM=$(2)_extract run
+	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=repair FARM_ECO_WIRES_IN=$(1) FARM_ECO_WIRES_OUT=$(2) RUN_LOG_NAME_STEM=$(2)_repair run
+	rm -f $(FARM_BUILD)/$(2)_routed*.odb
 	for pass in 1 2 3; do \
-	  $(FARM_ORFS) FARM_ECO_ROUTE_PASS=$$pass RUN_SCRIPT=$(FARM_FLOW)/eco_route.py RUN_LOG_NAME_STEM=6_eco_wires_route_pass$$pass run \
-	    || test -f $(FARM_BUILD)/6_eco_wires_routed-pass$$pass.odb || exit 1; \
-	  test -f $(FARM_BUILD)/6_eco_wires_routed.odb && break; \
-	done; test -f $(FARM_BUILD)/6_eco_wires_routed.odb
-	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=extract FARM_ECO_WIRES_IN=6_eco_wires_routed.odb RUN_LOG_NAME_STEM=6_eco_wires_extract_routed run
-	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=final FARM_ECO_WIRES_IN=6_eco_wires_routed.odb RUN_LOG_NAME_STEM=6_eco_wires_final run
+	  $(FARM_ORFS) FARM_ECO_WIRES_OUT=$(2) FARM_ECO_ROUTE_PASS=$$pass RUN_SCRIPT=$(FARM_FLOW)/eco_route.py RUN_LOG_NAME_STEM=$(2)_route_pass$$pass run \
+	    || test -f $(FARM_BUILD)/$(2)_routed-pass$$pass.odb || exit 1; \
+	  test -f $(FARM_BUILD)/$(2)_routed.odb && break; \
+	done; test -f $(FARM_BUILD)/$(2)_routed.odb
+	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=extract FARM_ECO_WIRES_IN=$(2)_routed.odb FARM_ECO_WIRES_OUT=$(2) RUN_LOG_NAME_STEM=$(2)_extract_routed run
+	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=final FARM_ECO_WIRES_IN=$(2)_routed.odb FARM_ECO_WIRES_OUT=$(2) RUN_LOG_NAME_STEM=$(2)_final run
+endef
+$(FARM_BUILD)/6_eco_wires.odb: $(FARM_BUILD)/eco_wires.sha256
+	$(call farm_eco_wires_round,6_eco.odb,6_eco_wires1)
+	$(call farm_eco_wires_round,6_eco_wires1.odb,6_eco_wires2)
+	cp $(FARM_BUILD)/6_eco_wires2.odb $(FARM_BUILD)/6_eco_wires.odb
 
 # The twin swaps again on the wire ECO's database, whose new wires and
 # buffers changed the timing of the paths through them; its database and

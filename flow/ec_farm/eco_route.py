@@ -9,13 +9,15 @@ Its own wire is detached, so that the router neither reads nor destroys it,
 and its guides are set aside. After the route every held net is a signal
 net again with its own wire and guides, and the special wires are gone.
 
-The first pass (FARM_ECO_ROUTE_PASS=1) reads 6_eco_wires_placed.odb and
-objects/6_eco_wires_nets.txt from the repair step (eco_wires.tcl). A later
+Files take the round's stem FARM_ECO_WIRES_OUT (6_eco_wires1 or
+6_eco_wires2), written STEM here. The first pass (FARM_ECO_ROUTE_PASS=1)
+reads STEM_placed.odb and objects/STEM_nets.txt from the repair step
+(eco_wires.tcl). A later
 pass reads the database that the pass before it left with violations and
 routes again every net that its violations name, held ones too; the router
-cannot move a held wire. A clean pass writes 6_eco_wires_routed.odb; one
-with violations writes 6_eco_wires_routed-pass<N>.odb with its report
-reports/6_eco_wires_drc_pass<N>.rpt and fails. Any pass fails if a listed
+cannot move a held wire. A clean pass writes STEM_routed.odb; one with
+violations writes STEM_routed-pass<N>.odb with its report
+reports/STEM_drc_pass<N>.rpt and fails. Any pass fails if a listed
 net stays without wires or if a held net's wire differs afterwards from
 before.
 """
@@ -31,6 +33,7 @@ RESULTS = os.environ["RESULTS_DIR"]
 REPORTS = os.environ["REPORTS_DIR"]
 OBJECTS = os.environ["OBJECTS_DIR"]
 PASS = int(os.environ.get("FARM_ECO_ROUTE_PASS", "1"))
+STEM = os.environ["FARM_ECO_WIRES_OUT"]
 
 
 def fail(message):
@@ -152,17 +155,17 @@ def main():
     tech = Tech()
     design = Design(tech)
     if PASS == 1:
-        design.readDb(os.path.join(RESULTS, "6_eco_wires_placed.odb"))
+        design.readDb(os.path.join(RESULTS, f"{STEM}_placed.odb"))
     else:
-        design.readDb(os.path.join(RESULTS, f"6_eco_wires_routed-pass{PASS - 1}.odb"))
+        design.readDb(os.path.join(RESULTS, f"{STEM}_routed-pass{PASS - 1}.odb"))
     block = design.getBlock()
     db = design.getDb()
 
     if PASS == 1:
-        with open(os.path.join(OBJECTS, "6_eco_wires_nets.txt")) as listing:
+        with open(os.path.join(OBJECTS, f"{STEM}_nets.txt")) as listing:
             route_names = [line.strip() for line in listing if line.strip()]
     else:
-        route_names = marker_nets(os.path.join(REPORTS, f"6_eco_wires_drc_pass{PASS - 1}.rpt"))
+        route_names = marker_nets(os.path.join(REPORTS, f"{STEM}_drc_pass{PASS - 1}.rpt"))
         for name in route_names:
             net = block.findNet(name)
             if net is not None and net.getWire() is not None:
@@ -183,7 +186,7 @@ def main():
     # first pass.
     cell_names = []
     if PASS == 1:
-        with open(os.path.join(OBJECTS, "6_eco_wires_cells.txt")) as listing:
+        with open(os.path.join(OBJECTS, f"{STEM}_cells.txt")) as listing:
             cell_names = [line.strip() for line in listing if line.strip()]
     margin = 54
     rows = {}
@@ -273,7 +276,7 @@ def main():
     if layers != ("M2", "M7"):
         fail(f"the database routes signals on {layers[0]} to {layers[1]}, not M2 to M7")
     design.evalTclString("set_thread_count 8")
-    drc = os.path.join(REPORTS, f"6_eco_wires_drc_pass{PASS}.rpt")
+    drc = os.path.join(REPORTS, f"{STEM}_drc_pass{PASS}.rpt")
     if os.path.exists(drc):
         os.remove(drc)
     design.evalTclString(f"detailed_route -output_drc {drc} -droute_end_iter 40 -verbose 1")
@@ -298,10 +301,10 @@ def main():
               f"{len(changed)} held wires changed")
     design.evalTclString("global_connect")
     if markers or unrouted or changed:
-        design.writeDb(os.path.join(RESULTS, f"6_eco_wires_routed-pass{PASS}.odb"))
+        design.writeDb(os.path.join(RESULTS, f"{STEM}_routed-pass{PASS}.odb"))
         fail(f"ECO route pass {PASS} not clean: {markers} violations, "
              f"unrouted {unrouted[:10]}, changed {changed[:10]}")
-    design.writeDb(os.path.join(RESULTS, "6_eco_wires_routed.odb"))
+    design.writeDb(os.path.join(RESULTS, f"{STEM}_routed.odb"))
 
 
 main()

@@ -13,7 +13,12 @@
 #   (eco_route.py)               detailed route of those nets alone
 #   FARM_ECO_WIRES_STEP=extract  extraction of the routed database
 #   FARM_ECO_WIRES_STEP=final    timing on that extraction and final outputs
-# FARM_ECO_WIRES_IN names the step's input database in the results folder.
+# FARM_ECO_WIRES_IN names the step's input database in the results folder,
+# and FARM_ECO_WIRES_OUT the stem of the round's files. The stage runs two
+# rounds: the first round's new wires, and the wires that it routed again
+# past its new cells, leave some pins over the slew limit that only the
+# routed round's extraction shows (r15: 43 at SS), and the second round
+# mends them on that extraction.
 
 source $::env(PLATFORM_TCL)
 source [file dirname [info script]]/session.tcl
@@ -26,6 +31,7 @@ set reports $::env(REPORTS_DIR)
 set objects $::env(OBJECTS_DIR)
 file mkdir $reports $objects
 set input   $::env(FARM_ECO_WIRES_IN)
+set stem    $::env(FARM_ECO_WIRES_OUT)
 read_db $results/$input
 source [file dirname [info script]]/final_outputs.tcl
 
@@ -83,10 +89,10 @@ set partition_reports {
 utl::info FLW 920 "ECO: [llength $partition_output_loads] endpoints fed by partition outputs, [llength $partition_output_clocks] clock pins with the 20 ps hold margin"
 
 if {$step eq "final"} {
-    timing_report 6_eco_wires_after.rpt $partition_reports
+    timing_report ${stem}_after.rpt $partition_reports
     lassign [worst_slacks] setup_after hold_after
     utl::info FLW 921 [format "routed top after the wire ECO: setup %.1f ps, hold %.1f ps (flow margins)" $setup_after $hold_after]
-    write_db $results/6_eco_wires.odb
+    write_db $results/${stem}.odb
     write_final_outputs $results
     exit
 }
@@ -94,7 +100,7 @@ if {$step eq "final"} {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-timing_report 6_eco_wires_before.rpt $partition_reports
+timing_report ${stem}_before.rpt $partition_reports
 lassign [worst_slacks] setup_before hold_before
 utl::info FLW 922 [format "routed top before the wire ECO: setup %.1f ps, hold %.1f ps (flow margins)" $setup_before $hold_before]
 
@@ -179,7 +185,10 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental
 
-# Fill back where no cell now stands, then plain fillers in the gaps
+# Fill back where no cell now stands, then plain fillers in the gaps: in the
+# sites of fill cells that were not put back, and in the old sites of the
+# cells that moved. An empty site cuts the n-well from its tap (sign-off's
+# lvs found one such well on r15 before the old sites were filled).
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set changed_boxes [dict create]
@@ -223,6 +232,15 @@ foreach record $fill_cells {
     incr restored
 }
 utl::info FLW 925 "ECO: $restored of [llength $fill_cells] fill cells put back"
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists cell_before($name)]} continue
+    lassign $cell_before($name) m w h x y orient
+    lassign [$inst getLocation] nx ny
+    if {$nx == $x && $ny == $y && $w == [[$inst getMaster] getWidth]} continue
+    if {[[$inst getMaster] isBlock]} continue
+    lappend lost [list $x [expr {$x + $w}] $y $orient]
+}
 
 # The sites of the fill cells that were not put back, less the new cells,
 # take plain fillers (no M1 shapes), widest first.
@@ -308,7 +326,7 @@ foreach net [$block getNets] {
     lappend route_nets $name
 }
 utl::info FLW 926 "ECO: [llength $route_nets] nets to route ($counts)"
-set list [open $objects/6_eco_wires_nets.txt w]
+set list [open $objects/${stem}_nets.txt w]
 puts $list [join $route_nets \n]
 close $list
 
@@ -318,9 +336,9 @@ set placed_cells [dict keys $moved]
 foreach inst $new_cells {
     if {![regexp $fill_pattern [[$inst getMaster] getName]]} { lappend placed_cells [$inst getName] }
 }
-set list [open $objects/6_eco_wires_cells.txt w]
+set list [open $objects/${stem}_cells.txt w]
 puts $list [join $placed_cells \n]
 close $list
 
 report_design_area
-write_db $results/6_eco_wires_placed.odb
+write_db $results/${stem}_placed.odb
