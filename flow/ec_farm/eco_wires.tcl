@@ -55,13 +55,16 @@ foreach corner {slow fast} {
 # -----------------------------------------------------------------------------
 # Hold margin at the registers that the partitions' outputs feed
 # -----------------------------------------------------------------------------
-# Flat timing of r14 (both levels' netlists and sign-off's SPEF) read hold
-# 10 to 20 ps worse on the paths from the partitions' outputs into the spine
-# rows than the top does with the partition's timing view: at FF, -10.0 ps
-# on the se bitstream and -5.8 ps on the se credit, which the top read as met.
-# The registers that those outputs feed take 20 ps more hold uncertainty, as
-# the partitions' own clock pins do (partition_hold_margin). This margin only
-# tightens the checks and is the flow's alone.
+# A partition's timing view has one clock-to-output arc an output, which
+# the top times for hold as well, while the flat design launches through the
+# partition's fastest paths. Flat timing (both levels' netlists and
+# sign-off's SPEF) read hold on the paths from the partitions' outputs into
+# the spine rows up to 20 ps worse than the top did on r14 (-10.0 ps at FF
+# on the se bitstream), and, after a first ECO with a 20 ps margin here, at
+# least 26 ps worse (r15a: -8.7 ps at SS on the ne bitstream, which the top
+# read as +17.8 ps or more). The registers that those outputs feed take 40 ps
+# more hold uncertainty. This margin only tightens the checks and is the flow's
+# alone.
 set partition_outputs {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "ec_cluster"} continue
@@ -81,12 +84,12 @@ foreach pin $partition_output_loads {
     set clock [get_pins -quiet [get_full_name [$pin instance]]/CLK]
     if {$clock ne ""} { lappend partition_output_clocks $clock }
 }
-set_clock_uncertainty -hold 20 $partition_output_clocks
+set_clock_uncertainty -hold 40 $partition_output_clocks
 set partition_reports {
     report_checks -path_delay min -to $::partition_inputs -group_path_count 10 -endpoint_path_count 1 -format end
     report_checks -path_delay min -to $::partition_output_loads -group_path_count 10 -endpoint_path_count 1 -format end
 }
-utl::info FLW 920 "ECO: [llength $partition_output_loads] endpoints fed by partition outputs, [llength $partition_output_clocks] clock pins with the 20 ps hold margin"
+utl::info FLW 920 "ECO: [llength $partition_output_loads] endpoints fed by partition outputs, [llength $partition_output_clocks] clock pins with the 40 ps hold margin"
 
 if {$step eq "final"} {
     timing_report ${stem}_after.rpt $partition_reports
@@ -251,7 +254,8 @@ set added 0
 foreach piece $lost {
     lassign $piece x x2 y orient
     set pieces [list [list $x $x2]]
-    foreach box [dict get $changed_boxes $y] {
+    set boxes [expr {[dict exists $changed_boxes $y] ? [dict get $changed_boxes $y] : {}}]
+    foreach box $boxes {
         lassign $box bx1 bx2
         set next {}
         foreach part $pieces {
