@@ -279,7 +279,12 @@ def main():
     drc = os.path.join(REPORTS, f"{STEM}_drc_pass{PASS}.rpt")
     if os.path.exists(drc):
         os.remove(drc)
-    design.evalTclString(f"detailed_route -output_drc {drc} -droute_end_iter 40 -verbose 1")
+    # Twenty iterations: the late ones gain little here and take longest. The
+    # r15a pass on 2,942 nets had 4 violations at iteration 20 and 3 at 40;
+    # the next pass on 4,450 nets held 116 to 149 from iteration 18 to 30,
+    # at 3 to 11 minutes an iteration. What is left goes to the next pass,
+    # which routes the nets that the violations name with every other held.
+    design.evalTclString(f"detailed_route -output_drc {drc} -droute_end_iter 20 -verbose 1")
 
     for net in held:
         for swire in list(net.getSWires()):

@@ -17,7 +17,7 @@
 # and FARM_ECO_WIRES_OUT the stem of the round's files. The stage runs two
 # rounds: the first round's new wires, and the wires that it routed again
 # past its new cells, leave some pins over the slew limit that only the
-# routed round's extraction shows (r15: 43 at SS), and the second round
+# routed round's extraction shows (r15a: 43 at SS), and the second round
 # mends them on that extraction.
 
 source $::env(PLATFORM_TCL)
