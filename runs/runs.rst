@@ -51,4 +51,7 @@ r14   ec_farm    ECO, twins             +5.3       0        -19.4    n/a        
 r14   ec_farm    sign-off, OPEN         +5.0       0        -16.9    0          0      43,713  7,016      351b3b3  ``r14_farm_eco.rst``
 r14   ec_farm    ECO, hold twins        +5.3       0        -12.3    n/a        0      43,713  n/a        0235a39  ``r14_farm_eco.rst``
 r14   ec_farm    sign-off, OPEN         +5.0       0        -2.3     0          0      43,713  7,016      0235a39  ``r14_farm_eco.rst``
+r15   ec_farm    wire ECO, round one    -13.8      -46.8    -2.2     n/a        0      44,313  n/a        45702e5  ``r15_farm_eco_wires.rst``
+r15   ec_farm    ECO, last twins        +7.4       0        +3.0     n/a        0      44,313  n/a        45702e5  ``r15_farm_eco_wires.rst``
+r15a  ec_farm    sign-off, FAIL (lvs)   +7.2       0        +4.8     0          0      44,313  7,075      45702e5  ``r15_farm_eco_wires.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================

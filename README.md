@@ -15,14 +15,14 @@ north and south bands and the tile queue SRAM, and the partition
 `ec_cluster`, which holds `LANES` = 3 lanes and is placed four times (12
 lanes in all).
 
-![Top after detailed routing, partitions under the grid (r13)](runs/ec_farm_r13_route.png)
+![Top after the wire ECO, partitions under the grid (r15a)](runs/ec_farm_r15a_route.png)
 
 ## Status
 
 Both levels have full RTL, a self-checking testbench, Murphi protocol models
 and their own flows, and CI runs the function and placement checks of both
 (`make ci`: 11 passed, 0 failed in 15 minutes from a clean clone with an
-empty HOME at commit 9b75581). RTL is frozen at commit d5736a0 (see below).
+empty HOME at commit 70f029e). RTL is frozen at commit d5736a0 (see below).
 
 The partition `ec_cluster` is routed and signed off. Rebuilt from an empty
 build folder (r11), `signoff run signoff/ec_cluster.toml` ends in `SIGNOFF
@@ -31,35 +31,65 @@ PASS ec_cluster: 28 passed`, again with signoff 1.6d at r13, and its record chec
 top are timed with sign-off's own extraction of the final database, one
 corner a session (r11).
 
-The top `ec_farm` is routed in detail and not signed off (r14). Its
+The top `ec_farm` is routed in detail and not signed off (r15a). Its
 detailed route had stalled in the spine (r10 to r12); the top's placement
 now spreads the cells again after repair, and the router ended with zero
-violations (r13). The ECO stage (`make farm-eco`) then swaps 203 cells for
-twins of the same footprint, 7 to SL for setup and 196 to R for hold,
-which keeps every wire (r14). A whole
-`signoff run signoff/ec_farm.toml` on that database ends `SIGNOFF OPEN
-ec_farm: 26 passed; open: ir, slack, electrical` (r14). Setup is met (+5.0
-ps at SS), equiv and rtl prove the final netlist against the synthesised
-one and the RTL, and routing, drc, lvs, power, clocks and the rest pass.
-Three checks stay open, each in `signoff/pending` with its figure:
+violations (r13). The ECO stage (`make farm-eco`) then works on the routed
+database in three steps. It swaps cells for twins of the same footprint,
+which keeps every wire (r14). It adds the slew and hold buffers that no swap
+can replace and routes only the nets that it changed: every other net is
+held for the router as fixed shapes and keeps its wires exactly (r15). Last,
+it swaps twins again for the timing that the new wires changed. A whole
+`signoff run signoff/ec_farm.toml` on that database ends `SIGNOFF FAIL
+ec_farm (not signed off): 25 passed; failed: lvs, slack; open: ir,
+electrical` (r15a). Setup (+7.2 ps at SS) and hold (+4.8 ps) are met at
+every corner in both modes, so the slack row of `signoff/pending` had
+nothing under it, which fails the check, and the row is gone. equiv and rtl
+prove the final netlist against the synthesised one and the RTL, and
+routing, drc, power, clocks and the rest pass. Three checks stay open, each
+in `signoff/pending` with its figure:
 
-- slack: hold misses at FF by 2.3 ps on 3 partition inputs (it was
-  -16.9 ps at SS inside `u_config` before the ECO).
-- electrical: 330 pins over the 320 ps slew limit at SS.
+- lvs: one n-well reaches no tap, at (106.083, 76.8825) um. The ECO left
+  empty the old sites of the 34 resized cells that its placement moved.
+  Commit f514baf fills them; no sign-off has run on a database made with
+  it yet.
+- electrical: 43 pins over the 320 ps slew limit at SS (330 on r14), on
+  nets that the ECO routed again past its new cells.
 - ir: 4.77% on VDD against the top's 2.5%. This row starts with 'tool:'.
   Sign-off's analysis puts each partition's whole power on one node at the
   middle of each of its supply pin straps. `make ir-flat`, which joins the
   partitions' cells, SRAMs and grids into the top, stands in for it and
-  passes: 0.95% at the top's cells, 2.22% at any cell against 3%, and 2.07%
-  as the top's share at the partitions' cells (r14).
+  passes: 0.95% at the top's cells, 2.22% at any cell against 3%, and
+  2.07% as the top's share at the partitions' cells (r15a).
 
-The last hold misses, the hold misses that flat timing finds on paths out
-of the partitions (up to 10.0 ps at FF), and the slew misses need new cells,
-and so new wires. The router does not keep a routed net's wires, and an ECO
-that added such cells and routed the whole top again ended with one
-violation and setup -40.5 ps (r14), so it was not taken. On the final netlists the lane latencies are 5, 4 and 5 cycles on all
-12 lanes, the four-state reset simulation passes, and all 16 scan chains
-shift exactly (r14). Records r06 to r14 trace the top's back end.
+The ECO stage as committed (commit 70f029e) differs from the one that made
+r15a in three ways that r15a called for: it fills those old sites, it keeps
+40 ps of hold margin, not 20, at the registers that the partitions' outputs
+feed, and it runs a second round of the wire ECO on the first round's routed
+extraction, for the slew misses. Its run was stopped with the session in its
+first round's first route pass (81 violations after iteration 30 of 40 on
+4,450 nets), and its result has not been through sign-off.
+
+Flat timing across both levels, which times the partitions' own paths where
+sign-off uses their views, meets setup and reads hold -8.7 ps at SS and -2.1
+ps at FF on r15a, every miss on a path out of a partition into the spine
+rows (r15a). A partition's view has one clock-to-output arc an output, which
+the top times for hold too, so sign-off's hold on the paths out of the
+partitions is optimistic by the spread of the partition's paths, and the ECO
+keeps a 40 ps margin there. On the final netlists the lane latencies are 5,
+4 and 5 cycles on all 12 lanes, the four-state reset simulation passes, and
+all 16 scan chains shift exactly (r15a). Records r06 to r15 trace the top's
+back end.
+
+`make signoff` from an empty build folder has not run to its end. Started
+from an empty build folder and a clean checkout at commit e1efc5d, and
+continued at commit 45702e5, whose partition and route-stage inputs are the
+same, it rebuilt the partition to `SIGNOFF PASS ec_cluster: 27 passed` and
+its views, equal byte for byte to those in the build folder, and the top
+through global routing; it was stopped in the top's detailed route to leave
+the machine to the ECO runs. The top's detailed placement there differed
+from the build folder's in one cell's orientation, so that build is not a
+copy of the build folder's from the detailed placement on (r15).
 
 ![Routed partition](runs/ec_cluster_route.png)
 
@@ -78,23 +108,23 @@ that gave it; runs are recorded in `runs/`.
 
 | Target | Bound | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, func, SS, 5% OCV | 1.25 ns | partition signed off: setup +30.3 ps SS, hold +0.6 ps FF; top after the ECO, sign-off's extraction: setup +5.0 ps SS, hold met at SS and TT, -2.3 ps at FF on 3 partition inputs | r07 (dbdc650); r14 whole sign-off run of the top (0235a39) | partition met; top setup met, hold open at FF |
-| AXI4-Lite clock | 2.5 ns, edge-aligned | tree stage: cfg_clk registers' mean 787.1 ps against 772.0 ps for clk in the north band (25 delay buffers at the cfg_clk root); routed top: 99 cfg_clk port registers 746.9 to 755.6 ps at SS | r13 tree stage (8d2209b), own figures on the r13 final database | met on the routed top; sign-off's slack open |
-| Flat timing across levels | slack not negative | r14 top after the ECO and partition, sign-off's netlists and SPEF: 78 of 88 rows pass; func setup +5.0 ps SS, hold -6.6 ps SS and -10.0 ps FF; 6 spine segment rows miss hold by 4.8 to 10.0 ps at FF, every segment meets setup | `make flat-timing`, r14 (0235a39) | setup met; hold open |
+| Core clock, func, SS, 5% OCV | 1.25 ns | partition signed off: setup +30.3 ps SS, hold +0.6 ps FF; top after the wire ECO, sign-off's extraction: setup +7.2 ps SS, hold +4.8 ps, met at every corner in func and shift | r07 (dbdc650); r15a whole sign-off run of the top (45702e5) | met at both levels by sign-off; flat hold open (below) |
+| AXI4-Lite clock | 2.5 ns, edge-aligned | tree stage: cfg_clk registers' mean 787.1 ps against 772.0 ps for clk in the north band (25 delay buffers at the cfg_clk root); routed top: 99 cfg_clk port registers 747.1 to 755.8 ps at SS; sign-off's slack met | r13 tree stage (8d2209b), own figures on the r15a final database | met |
+| Flat timing across levels | slack not negative | r15a top after the wire ECO and partition, sign-off's netlists and SPEF: 76 of 88 rows pass; func setup +7.2 ps SS, hold -8.7 ps SS and -2.1 ps FF; every miss on a path out of a partition into the spine rows (-0.2 to -8.7 ps), every segment meets setup | `make flat-timing`, r15a (45702e5) | setup met; hold open |
 | Sustained workload | at least 93.75% of lane-cycles | 99.92% | bench test=workload at d5736a0 | met in RTL simulation |
 | Tiles larger than the buffer | reported | 54.92% | bench test=large_tiles at d5736a0 | limit of the buffer (specification 7.1) |
-| Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r14 final netlists of both levels (42 passed); RTL at d5736a0 | met |
+| Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r15a final netlists of both levels (42 passed); RTL at d5736a0 | met |
 | Credit latency, every lane | at most 5 cycles, equal | 4 on all 12 lanes | same | met |
 | Bitstream latency, every lane | at most 6 cycles, equal | 5 on all 12 lanes | same | met |
-| SLVT share | at most 28% | partition 9.2%, top 21.6%, farm 12.5% (routed databases) | `make own-figures` on r14 (0235a39) | met |
+| SLVT share | at most 28% | partition 9.2%, top 21.4%, farm 12.5% (routed databases) | `make own-figures` on r15a (45702e5) | met |
 | Partition starting utilization | 54% | 54.0% | own figures, r07 (dbdc650) | met |
-| Spine and channel | at most 10 um | 9.99 and 9.72 um | own figures on r14 (0235a39) | met |
-| Skew at port registers | 5% of the period | partition met; top, sign-off's extraction: 463 clk port registers 671.0 to 714.2 ps against a mean of 701.7 ps at SS, 30.7 ps off (28.4 ps TT, 26.4 ps FF); spine within 19.4 ps, partitions within 43.4 ps | own figures on the r14 final database (0235a39) | met |
-| Static IR drop | 3% per rail (0.5% + 2.5%) | partition 0.19% at TT; top with the partitions joined in (`make ir-flat`): 0.95% (VDD) and 0.98% (VSS) at the top's cells, 2.22% at any cell, 2.07% as the top's share at the partitions' cells, at 156 mW; sign-off's figure, with each partition as one macro: 4.77% on VDD | r07 (dbdc650); r14 (0235a39) | met by `make ir-flat`; sign-off's figure open as a tool row |
+| Spine and channel | at most 10 um | 9.99 and 9.72 um | own figures on r15a (45702e5) | met |
+| Skew at port registers | 5% of the period | partition met; top, sign-off's extraction: 463 clk port registers 701.4 to 741.6 ps against a mean of 733.9 ps at SS, 32.5 ps off (28.2 ps TT, 25.8 ps FF); spine within 21.7 ps, partitions within 44.4 ps | own figures on the r15a final database (45702e5) | met |
+| Static IR drop | 3% per rail (0.5% + 2.5%) | partition 0.19% at TT; top with the partitions joined in (`make ir-flat`): 0.95% (VDD) and 0.98% (VSS) at the top's cells, 2.22% at any cell, 2.07% as the top's share at the partitions' cells, at 156 mW; sign-off's figure, with each partition as one macro: 4.77% on VDD | r07 (dbdc650); r15a (45702e5) | met by `make ir-flat`; sign-off's figure open as a tool row |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 20, partition 26 and 18 | CI at 12f90e7, r07 (dbdc650) | met |
 | Coverage | 90% lines and branches | top 99.35% and 98.96%, partition 98.92% and 98.57% | signoff coverage at d5736a0, r07 (dbdc650) | met |
 | Synthesized size | 1.5 x the planned cells | partition 28,780 of 72,000, top 36,623 of 45,000 | signoff size at d5736a0 | met |
-| Cells as placed | about 111,000 | partition 30,320 routed; top 43,713 routed; 4 x 30,320 + 43,713 = 164,993 | r07 (dbdc650), own figures on the r14 final database | over the estimate at LANES = 3, the nearer size |
+| Cells as placed | about 111,000 | partition 30,320 routed; top 44,313 routed; 4 x 30,320 + 44,313 = 165,593 | r07 (dbdc650), own figures on the r15a final database | over the estimate at LANES = 3, the nearer size |
 
 ## Use
 
@@ -125,7 +155,7 @@ constraint, SRAM and supply checks, the floorplan rules, and `signoff run
 | `make cluster-views` | partition LEF and Liberty from the placed database, ideal clock, in `build/ec_cluster/place_views` (for the top's early runs) |
 | `make cluster-views-final` | partition LEF and Liberty from the routed database and sign-off's extraction of it, one corner a session, beside the final database |
 | `make farm-cts`, `make farm-repair`, `make farm-global-route`, `make farm-route` | top through its clock tree, repair on its first global route, a global route of the repaired top in a session of its own, and detailed route with its GDS |
-| `make farm-eco` | setup and hold repair on the routed top by swapping cells for threshold-voltage twins of the same footprint, with every wire kept, and the final database, DEF, netlist and GDS written again |
+| `make farm-eco` | the ECO on the routed top: twin swaps for setup and hold (same footprint, every wire kept), then the wire ECO, which adds slew and hold buffers and routes only the nets it changed with every other wire held as fixed shapes, then twin swaps again; the final database, DEF, netlist and GDS are written again |
 | `make farm-power-sources` | bump feed points for the top's sign-off, from its power grid stage |
 | `make flat-timing`, `make lane-latency`, `make own-figures` | flat timing across levels, per-lane latencies, and the layout figures that sign-off leaves out |
 | `make ir-flat` | static drop of the top with every partition's cells, SRAMs and grid joined in, which stands in for sign-off's drop figure of the top (see `ec_farm:ir` in `signoff/pending`) |
