@@ -195,8 +195,8 @@ of the two databases): the round routed again every net whose wires on M1
 or M2 pass over a placed cell, clock leaves among them. Keeping clock nets
 out of that rule is left for the next run of the stage.
 
-The committed stage at this stop
-================================
+The committed stage, unfinished
+===============================
 
 The stage as committed at 70f029e (two rounds, the old sites filled, the
 40 ps margin) ran from its first round's repair step at 06:57: 931 endpoints under the
@@ -204,8 +204,7 @@ margins, 937 hold cells and 219 slew buffers, 1,190 placed cells, and
 4,450 nets to route (2,296 listed and 2,154 over placed cells). Its first
 route pass had 81 violations after iteration 30 of 40, and iterations
 took 3 to 11 minutes from iteration 18 on, where the count stayed between
-116 and 149. The run was stopped with the session, before its second
-round. ``eco_route.py`` now ends a pass at iteration 20 and leaves the rest
+116 and 149. The run was stopped unfinished, before its second round. ``eco_route.py`` now ends a pass at iteration 20 and leaves the rest
 to the next pass; that setting has not run yet.
 
 The build from an empty folder

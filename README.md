@@ -62,13 +62,15 @@ in `signoff/pending` with its figure:
   passes: 0.95% at the top's cells, 2.22% at any cell against 3%, and
   2.07% as the top's share at the partitions' cells (r15a).
 
-The ECO stage as committed (commit 70f029e) differs from the one that made
-r15a in three ways that r15a called for: it fills those old sites, it keeps
-40 ps of hold margin, not 20, at the registers that the partitions' outputs
-feed, and it runs a second round of the wire ECO on the first round's routed
-extraction, for the slew misses. Its run was stopped with the session in its
-first round's first route pass (81 violations after iteration 30 of 40 on
-4,450 nets), and its result has not been through sign-off.
+The ECO stage as committed differs from the one that made r15a in three ways
+that r15a called for: it fills those old sites (commit f514baf), it keeps 40
+ps of hold margin, not 20, at the registers that the partitions' outputs
+feed (commit 70f029e), and it runs a second round of the wire ECO on the
+first round's routed extraction, for the slew misses (commit f514baf). Its
+run at commit 70f029e was stopped unfinished in its first round's first
+route pass (81 violations after iteration 30 of 40 on 4,450 nets), and a
+route pass now ends at iteration 20 (commit a6bc77d). No sign-off has run on
+the committed stage's result.
 
 Flat timing across both levels, which times the partitions' own paths where
 sign-off uses their views, meets setup and reads hold -8.7 ps at SS and -2.1
