@@ -142,9 +142,11 @@ at 06:17) gave byte-equal databases up to the top's global placement
 final database, netlist, Liberty and LEF. The top's detailed placement
 differed from the one in the build folder, whose fingerprint lists the
 same inputs: 39,992 cells at the same places with the same masters, and
-one cell in the other orientation (own comparison of the two databases;
-the cause within ``detail_place.tcl``, whose ``detailed_placement`` and
-``optimize_mirroring`` set orientations, was not traced). Every later
+one cell in the other orientation (own comparison of the two databases):
+``wire11507``, a BUFx6f that repair_design added at (108.972, 93.150) um,
+is MX in the build folder and R180 in the new build, that is, mirrored
+about its vertical axis. ``optimize_mirroring`` makes such flips; why the
+two runs decided this one differently was not traced. Every later
 stage of the top differs from then on.
 
 Sign-off of round one (r15a)
