@@ -200,14 +200,16 @@ out of that rule is left for the next run of the stage.
 The committed stage, unfinished
 ===============================
 
-The stage as committed at 70f029e (two rounds, the old sites filled, the
-40 ps margin) ran from its first round's repair step at 06:57: 931 endpoints under the
-margins, 937 hold cells and 219 slew buffers, 1,190 placed cells, and
-4,450 nets to route (2,296 listed and 2,154 over placed cells). Its first
-route pass had 81 violations after iteration 30 of 40, and iterations
-took 3 to 11 minutes from iteration 18 on, where the count stayed between
-116 and 149. The run was stopped unfinished, before its second round. ``eco_route.py`` now ends a pass at iteration 20 and leaves the rest
-to the next pass; that setting has not run yet.
+The stage as committed at 70f029e (two rounds, the old sites filled, the 40
+ps margin) ran from its first round's repair step at 06:57: 931 endpoints
+under the margins, 937 hold cells and 219 slew buffers, 1,190 placed cells,
+and 4,450 nets to route (2,296 listed and 2,154 over placed cells). Its
+first route pass had 88 violations after iteration 34 of 40 at 09:27, and
+between 72 and 101 from iteration 29 on; iterations took 3 to 15 minutes
+from iteration 18 on, where the count first stayed between 116 and 149. The
+run was stopped unfinished, before its second round. ``eco_route.py`` now
+ends a pass at iteration 20 and leaves the rest to the next pass; that
+setting has not run yet.
 
 The build from an empty folder
 ==============================

@@ -68,9 +68,9 @@ ps of hold margin, not 20, at the registers that the partitions' outputs
 feed (commit 70f029e), and it runs a second round of the wire ECO on the
 first round's routed extraction, for the slew misses (commit f514baf). Its
 run at commit 70f029e was stopped unfinished in its first round's first
-route pass (81 violations after iteration 30 of 40 on 4,450 nets), and a
-route pass now ends at iteration 20 (commit a6bc77d). No sign-off has run on
-the committed stage's result.
+route pass (88 violations after iteration 34 of 40 on 4,450 nets, between 72
+and 101 from iteration 29 on), and a route pass now ends at iteration 20
+(commit a6bc77d). No sign-off has run on the committed stage's result.
 
 Flat timing across both levels, which times the partitions' own paths where
 sign-off uses their views, meets setup and reads hold -8.7 ps at SS and -2.1
