@@ -17,15 +17,8 @@
 source $::env(PLATFORM_TCL)
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/eco_session.tcl
-read_flow_corners
-
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
-set objects $::env(OBJECTS_DIR)
-file mkdir $reports $objects
+open_eco_database $::env(FARM_ECO_IN)
 set stem [file rootname $::env(FARM_ECO_OUT)]
-read_db $results/$::env(FARM_ECO_IN)
-source [file dirname [info script]]/final_outputs.tcl
 
 # The routing steps' constraints, with the flow-only hold multicycle and the
 # partitions' hold margin (session.tcl)

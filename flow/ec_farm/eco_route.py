@@ -200,11 +200,10 @@ def main():
             rows.setdefault(row, []).append((x1, y1, x2, y2))
     low_layers = {"M1", "V1", "M2"}
 
-    def over_placed_cell(wire):
-        for shape in wire_shapes(wire):
+    def over_placed_cell(shapes):
+        for shape in shapes:
             if shape[0] == "via":
-                via = shape[1]
-                if via.getBottomLayer().getName() not in ("M1",):
+                if shape[1].getBottomLayer().getName() != "M1":
                     continue
                 x, y = shape[2]
                 sx1, sy1, sx2, sy2 = x - 36, y - 36, x + 36, y + 36
@@ -225,11 +224,12 @@ def main():
             continue
         if net.getName() in route:
             fail(f"net {net.getName()} is both held and routed")
-        if net.getGuides() and over_placed_cell(net.getWire()):
+        shapes = wire_shapes(net.getWire())
+        if net.getGuides() and over_placed_cell(shapes):
             odb.dbWire_destroy(net.getWire())
             released.append(net.getName())
             continue
-        held.append(net)
+        held.append((net, shapes))
     info(933, f"ECO route: {len(released)} more nets routed again, whose wires on M1 to M2 "
               f"pass over the {len(cell_names)} new, moved or resized cells")
     route_names += released
@@ -239,11 +239,11 @@ def main():
     wires = {}
     guides = {}
     boxes = 0
-    for net in held:
+    for net, shapes in held:
         wire = net.getWire()
         before[net.getName()] = signature(wire)
         swire = odb.dbSWire_create(net, "ROUTED")
-        for shape in wire_shapes(wire):
+        for shape in shapes:
             if shape[0] == "via":
                 odb.dbSBox_create(swire, shape[1], shape[2][0], shape[2][1], "COREWIRE")
             else:
@@ -256,6 +256,7 @@ def main():
         net.setSpecial()
         wire.detach()
         wires[net.getName()] = wire
+    held = [net for net, _ in held]
     info(931, f"ECO route: {len(held)} nets held with {boxes} shapes, {len(route_names)} nets to route")
 
     # Access points stored by the last route are taken up again in part,

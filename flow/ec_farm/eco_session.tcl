@@ -2,6 +2,20 @@
 # eco_session.tcl  Set-up and timing report of the ECO steps on the routed top
 # =============================================================================
 
+# The ECO steps' corners and database: the flow corners' Liberty, the
+# results, reports and objects folders as ::results, ::reports and
+# ::objects, the input database from the results folder, and the procedure
+# that writes the final outputs.
+proc open_eco_database {input} {
+    read_flow_corners
+    set ::results $::env(RESULTS_DIR)
+    set ::reports $::env(REPORTS_DIR)
+    set ::objects $::env(OBJECTS_DIR)
+    file mkdir $::reports $::objects
+    read_db $::results/$input
+    uplevel #0 [list source $::farm_flow_dir/final_outputs.tcl]
+}
+
 # The ECO steps' set-up after their database, as the route stage's: the
 # built tree, the SDC with the flow's hold multicycle (session.tcl), the wire
 # layers and parasitics, the regions that new cells join, and the cells that

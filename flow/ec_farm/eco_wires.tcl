@@ -23,17 +23,10 @@
 source $::env(PLATFORM_TCL)
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/eco_session.tcl
-read_flow_corners
-
 set step    $::env(FARM_ECO_WIRES_STEP)
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
-set objects $::env(OBJECTS_DIR)
-file mkdir $reports $objects
 set input   $::env(FARM_ECO_WIRES_IN)
 set stem    $::env(FARM_ECO_WIRES_OUT)
-read_db $results/$input
-source [file dirname [info script]]/final_outputs.tcl
+open_eco_database $input
 
 # Extraction in a session of its own, since extract_parasitics drops the
 # router's patches from the database in memory (see eco.tcl).
