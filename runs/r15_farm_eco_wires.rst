@@ -17,7 +17,8 @@ keeps every unchanged wire and routes only the changed nets.
 The wire ECO
 ============
 
-``flow/ec_farm/eco_wires.tcl`` and ``flow/ec_farm/eco_route.py``, run by
+``flow/ec_farm/eco_wires.tcl`` and ``flow/ec_farm/eco_route.py`` (with
+``eco_session.tcl``), run by
 ``make farm-eco`` between the first twin swaps (``6_eco.odb``) and the
 last (``6_eco_final.odb``):
 
@@ -196,6 +197,14 @@ at SS against 701.7 ps), with 32.5 ps of spread against the 62.5 ps bound.
 of the two databases): the round routed again every net whose wires on M1
 or M2 pass over a placed cell, clock leaves among them. Keeping clock nets
 out of that rule is left for the next run of the stage.
+
+Picture
+=======
+
+``ec_farm_r15a_route.png`` is r15a's final DEF, drawn by
+``scripts/layout_png.py`` with the platform's LEF, the queue SRAM's LEF and
+the partition's final abstract. At the whole die the ECO's 600 cells do
+not show; the picture looks as r13's did.
 
 The committed stage, unfinished
 ===============================

@@ -115,9 +115,9 @@ that gave it; runs are recorded in `runs/`.
 | Flat timing across levels | slack not negative | r15a top after the wire ECO and partition, sign-off's netlists and SPEF: 76 of 88 rows pass; func setup +7.2 ps SS, hold -8.7 ps SS and -2.1 ps FF; every miss on a path out of a partition into the spine rows (-0.2 to -8.7 ps), every segment meets setup | `make flat-timing`, r15a (45702e5) | setup met; hold open |
 | Sustained workload | at least 93.75% of lane-cycles | 99.92% | bench test=workload at d5736a0 | met in RTL simulation |
 | Tiles larger than the buffer | reported | 54.92% | bench test=large_tiles at d5736a0 | limit of the buffer (specification 7.1) |
-| Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r15a final netlists of both levels (42 passed); RTL at d5736a0 | met |
-| Credit latency, every lane | at most 5 cycles, equal | 4 on all 12 lanes | same | met |
-| Bitstream latency, every lane | at most 6 cycles, equal | 5 on all 12 lanes | same | met |
+| Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r15a final netlists of both levels (45702e5, 42 passed); RTL at d5736a0 | met |
+| Credit latency, every lane | at most 5 cycles, equal | 4 on all 12 lanes | `make lane-latency` on the r15a final netlists (45702e5) | met |
+| Bitstream latency, every lane | at most 6 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r15a final netlists (45702e5) | met |
 | SLVT share | at most 28% | partition 9.2%, top 21.4%, farm 12.5% (routed databases) | `make own-figures` on r15a (45702e5) | met |
 | Partition starting utilization | 54% | 54.0% | own figures, r07 (dbdc650) | met |
 | Spine and channel | at most 10 um | 9.99 and 9.72 um | own figures on r15a (45702e5) | met |
