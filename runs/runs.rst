@@ -61,4 +61,10 @@ r16d  ec_farm    route, later passes    n/a        n/a      n/a      n/a        
 r16d  ec_farm    ECO, twins             +5.4       0        -10.4    n/a        0      n/a     n/a        0dfb432  ``r16_farm_eco_derate.rst``
 r16d  ec_farm    wire ECO, round one    n/a        n/a      n/a      n/a        0      n/a     n/a        0dfb432  ``r16_farm_eco_derate.rst``
 r16d  ec_farm    wire ECO, round two    n/a        n/a      -4.9     n/a        27     n/a     n/a        c878a5b  ``r16_farm_eco_derate.rst``
+r17   ec_farm    round two, pass 3      n/a        n/a      n/a      n/a        8      n/a     n/a        c5e4d6a  ``r17_farm_round_two.rst``
+r17   ec_farm    round two, pass 4      n/a        n/a      n/a      n/a        24     n/a     n/a        c5e4d6a  ``r17_farm_round_two.rst``
+r17   ec_farm    pass 4, iteration 36   n/a        n/a      n/a      n/a        9      n/a     n/a        trial    ``r17_farm_round_two.rst``
+r17a  ec_farm    round one, last twins  +19.5      n/a      -4.9     n/a        0      n/a     n/a        c5e4d6a  ``r17_farm_round_two.rst``
+r17a  ec_farm    sign-off, part, FAIL   +6.1       0        +4.2     n/a        0      44,075  n/a        c5e4d6a  ``r17_farm_round_two.rst``
+r17a  ec_farm    flat timing            +13.5      0        -5.4     n/a        n/a    n/a     n/a        c5e4d6a  ``r17_farm_round_two.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================

@@ -31,87 +31,74 @@ PASS ec_cluster: 28 passed`, again with signoff 1.6d at r13, and its record chec
 top are timed with sign-off's own extraction of the final database, one
 corner a session (r11).
 
-The top `ec_farm` is routed in detail and not signed off (r15a). Its
-detailed route had stalled in the spine (r10 to r12); the top's placement
-now spreads the cells again after repair, and the router ended with zero
-violations (r13). The ECO stage (`make farm-eco`) then works on the routed
-database in three steps. It swaps cells for twins of the same footprint,
-which keeps every wire (r14). It adds the slew and hold buffers that no swap
-can replace and routes only the nets that it changed: every other net is
-held for the router as fixed shapes and keeps its wires exactly (r15). Last,
-it swaps twins again for the timing that the new wires changed. A whole
-`signoff run signoff/ec_farm.toml` on that database ends `SIGNOFF FAIL
-ec_farm (not signed off): 25 passed; failed: lvs, slack; open: ir,
-electrical` (r15a). Setup (+7.2 ps at SS) and hold (+4.8 ps) are met at
-every corner in both modes, so the slack row of `signoff/pending` had
-nothing under it, which fails the check, and the row is gone. equiv and rtl
-prove the final netlist against the synthesised one and the RTL, and
-routing, drc, power, clocks and the rest pass. Three checks stay open, each
-in `signoff/pending` with its figure:
+The top `ec_farm` is routed in detail and not signed off. Its detailed
+route had stalled in the spine (r10 to r12); the top's placement now spreads
+the cells again after repair, and the router ended with zero violations
+(r13). The ECO stage (`make farm-eco`) then works on the routed database in
+three steps. It swaps cells for twins of the same footprint, which keeps
+every wire (r14). It adds the slew and hold buffers that no swap can
+replace, in two rounds, and routes only the nets that it changed: every
+other net is held for the router as fixed shapes and keeps its wires
+exactly (r15). Last, it swaps twins again for the timing that the new wires
+changed.
 
-- lvs: one n-well reaches no tap, at (106.083, 76.8825) um. The ECO left
-  empty the old sites of the 34 resized cells that its placement moved.
-  Commit f514baf fills them; no sign-off has run on a database made with
-  it yet.
-- electrical: 43 pins over the 320 ps slew limit at SS (330 on r14), on
-  nets that the ECO routed again past its new cells.
-- ir: 4.77% on VDD against the top's 2.5%. This row starts with 'tool:'.
-  Sign-off's analysis puts each partition's whole power on one node at the
-  middle of each of its supply pin straps. `make ir-flat`, which joins the
-  partitions' cells, SRAMs and grids into the top, stands in for it and
-  passes: 0.95% at the top's cells, 2.22% at any cell against 3%, and
-  2.07% as the top's share at the partitions' cells (r15a).
+The last whole `signoff run signoff/ec_farm.toml` on the top ended `SIGNOFF
+FAIL ec_farm (not signed off): 25 passed; failed: lvs, slack; open: ir,
+electrical` (r15a, one wire-ECO round of an earlier stage). Since then:
 
-The testbench's known weaknesses (what the ports cannot show, and the
-mutants that survive for that reason) are the `bench_*` rows of
-`signoff/pending`; there is no separate `tb/pending`.
+- The build from an empty folder (`make signoff` in a clean clone) came
+  through the partition's sign-off (`SIGNOFF PASS ec_cluster: 27 passed`),
+  the top's detailed route, the first twin swaps and the first wire-ECO
+  round, all clean (r16d). Its second round's route did not end clean:
+  passes 1 to 3 left 27, 2 and 8 violations, and the stage allows three
+  (r17). The violations lie in the north spine rows and against the pads of
+  the M2-to-M5 via stacks beside the spine's M5 straps. A fourth pass by
+  hand left 24 at iteration 20; the same pass run on past iteration 20
+  came down to 5 but rose again, to 38 at iteration 33 and 9 at 36, and
+  was stopped (r17). So `make signoff` from an empty folder
+  has not run to its end, and no sign-off has run on the committed stage's
+  result.
+- A partial sign-off of that build's database after round one, with the
+  last twin swaps applied by hand (r17a, `--only
+  parasitics,slack,electrical,lvs,routing`) ended `SIGNOFF FAIL`: slack,
+  routing and parasitics pass, with setup +6.1 ps at SS and hold +4.2 ps at
+  FF, met at every corner in both modes. lvs failed only on its pending
+  row, since every n-well now reaches a tap: the fill of the moved cells'
+  old sites (commit f514baf) works, and `signoff/pending` has no lvs row
+  any more.
+- Electrical stays open (r17a): 91 pins over the 320 ps slew limit at SS
+  and 182 at FF, on 10 to 12 nets, most of them driven by buffers that the
+  wire ECO's round one added. The round's repair step has no parasitic
+  estimate for the nets that it changes (`EST-0027`, wire-load models), so
+  it sizes its buffers as if their wires had neither resistance nor
+  capacitance; estimates from placement read these nets' slews at 0.36 to
+  0.63 of the extraction (r17).
+- ir: 4.77% on VDD against the top's 2.5% (r15a). This row starts with
+  'tool:'. Sign-off's analysis puts each partition's whole power on one
+  node at the middle of each of its supply pin straps. `make ir-flat`,
+  which joins the partitions' cells, SRAMs and grids into the top, stands
+  in for it and passes: 0.95% at the top's cells, 2.22% at any cell against
+  3%, and 2.07% as the top's share at the partitions' cells (r15a).
 
-The ECO stage as committed differs from the one that made r15a in ways
-that r15a and r16 called for. It fills those old sites (commit f514baf).
-It runs a second round of the wire ECO on the first round's routed
-extraction, for the slew misses (commit f514baf). A route pass ends at
-iteration 20, and the next routes again the signal nets within 2 um of each
-violation (commits a6bc77d, ce7ddbc and 21a8835). And the registers that
-the partitions' outputs feed no longer take a hold margin: the partition's
-views session writes each output's latest and earliest arrival, and the ECO
-gives the four partition instances an early derate equal to the smallest
-ratio of the two, 0.855 (commit 0dfb432). With the 40 ps margin that it
-replaces, the first round added 1,156 cells, packed the spine rows to 77%
-of their area, and its route passes did not converge (r16a); with the
-derate it adds 358 (r16c) and 433 (r16d), and its route ends clean in its
-third pass (r16d). No sign-off has run on the committed stage's result.
+Each open item stands in `signoff/pending` with its figure. The testbench's
+known weaknesses (what the ports cannot show, and the mutants that survive
+for that reason) are the `bench_*` rows of `signoff/pending`; there is no
+separate `tb/pending`.
 
 Flat timing across both levels, which times the partitions' own paths where
-sign-off uses their views, meets setup and reads hold -8.7 ps at SS and -2.1
-ps at FF on r15a, every miss on a path out of a partition into the spine
-rows (r15a). A partition's view has one clock-to-output arc an output, which
-the top times for hold too, so sign-off's hold on the paths out of the
-partitions is optimistic by the spread of the partition's paths: 26 to 41
-ps at SS and 14 to 24 ps at FF on r13's partition (r16). The ECO now times
-those arcs with the partition's earliest arrivals; flat timing has not yet
-run on a database made so. On the final netlists the lane latencies are 5,
-4 and 5 cycles on all 12 lanes, the four-state reset simulation passes, and
-all 16 scan chains shift exactly (r15a). Records r06 to r15 trace the top's
-back end.
-
-`make signoff` from an empty build folder has not run to its end. It runs
-in a clean clone whose build folder was begun empty at commit e1efc5d; the
-clone was brought forward to later commits before the stages that they
-changed, and every earlier stage's inputs are unchanged, as their
-fingerprints show (r15, r16d). It rebuilt the partition to `SIGNOFF PASS
-ec_cluster: 27 passed` and its views, equal byte for byte to those in the
-build folder, and the top through global routing (r15). The top's detailed
-placement there differs from the build folder's in one cell's orientation,
-so that build is not a copy of the build folder's from there on. Its
-detailed route left one spacing violation at a partition's edge, which the
-route stage now hands to the ECO route's later passes (commit b97059c); they
-cleared it. Its twin swaps and first wire-ECO round ended clean, and its
-second round stopped on a name clash of its fillers, mended in commit
-c878a5b and run again from that step; its first route pass left 27
-violations and its second 2, and the build was in its third pass when this
-was written (r16d, picture `runs/ec_farm_r16d_round1.png` after round
-one). The last twin swaps, the top's sign-off and the project's checks
-have not run on it.
+sign-off uses their views, reads on r17a setup +13.5 ps and hold -3.9 ps at
+SS and -5.4 ps at FF, every miss on a path out of a partition into the
+spine rows (r15a, before the derate: -8.7 ps and -2.1 ps). A partition's
+view has one clock-to-output arc an output, from its latest path, and the
+top's global derate scales it again (r17), so sign-off's hold on those
+paths is optimistic by the spread of the partition's paths (26 to 41 ps at
+SS, 14 to 24 ps at FF, r16). The ECO times those arcs with an early derate
+from the partition's earliest arrivals (0.855, commit 0dfb432), and with
+its 5 ps hold margin this leaves them up to 5.4 ps short in flat timing.
+On r17a's final netlists the lane latencies are 5, 4 and 5 cycles on all
+12 lanes, the four-state reset simulation passes, and all 16 scan chains
+shift exactly. Records r06 to r17 trace the top's back end; the picture
+`runs/ec_farm_r16d_round1.png` shows the clean build after round one.
 
 ![Routed partition](runs/ec_cluster_route.png)
 
@@ -130,23 +117,23 @@ that gave it; runs are recorded in `runs/`.
 
 | Target | Bound | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, func, SS, 5% OCV | 1.25 ns | partition signed off: setup +30.3 ps SS, hold +0.6 ps FF; top after the wire ECO, sign-off's extraction: setup +7.2 ps SS, hold +4.8 ps, met at every corner in func and shift | r07 (dbdc650); r15a whole sign-off run of the top (45702e5) | met at both levels by sign-off; flat hold open (below) |
-| AXI4-Lite clock | 2.5 ns, edge-aligned | tree stage: cfg_clk registers' mean 787.1 ps against 772.0 ps for clk in the north band (25 delay buffers at the cfg_clk root); routed top: 99 cfg_clk port registers 747.1 to 755.8 ps at SS; sign-off's slack met | r13 tree stage (8d2209b), own figures on the r15a final database | met |
-| Flat timing across levels | slack not negative | r15a top after the wire ECO and partition, sign-off's netlists and SPEF: 76 of 88 rows pass; func setup +7.2 ps SS, hold -8.7 ps SS and -2.1 ps FF; every miss on a path out of a partition into the spine rows (-0.2 to -8.7 ps), every segment meets setup | `make flat-timing`, r15a (45702e5) | setup met; hold open |
+| Core clock, func, SS, 5% OCV | 1.25 ns | partition signed off: setup +30.3 ps SS, hold +0.6 ps FF; top after the wire ECO's first round and the last twin swaps, sign-off's extraction: setup +6.1 ps SS, hold +4.2 ps FF, met at every corner in func and shift (r15a: +7.2 ps, +4.8 ps) | r07 (dbdc650); r17a partial sign-off run of the top (database of the clean build at c5e4d6a) | met at both levels by sign-off; flat hold open (below) |
+| AXI4-Lite clock | 2.5 ns, edge-aligned | tree stage: cfg_clk registers' mean 787.1 ps against 772.0 ps for clk in the north band (25 delay buffers at the cfg_clk root); routed top: 99 cfg_clk port registers 746.5 to 754.4 ps at SS; sign-off's slack met | r13 tree stage (8d2209b), own figures and sign-off's slack on r17a | met |
+| Flat timing across levels | slack not negative | r17a top and partition, sign-off's netlists and SPEF: 80 of 88 rows pass; func setup +13.5 ps SS, hold -3.9 ps SS and -5.4 ps FF; every miss on a path out of a partition into the spine rows (-0.2 to -5.4 ps), every segment meets setup (r15a: hold -8.7 ps SS) | `make flat-timing`, r17a | setup met; hold open |
 | Sustained workload | at least 93.75% of lane-cycles | 99.92% | bench test=workload at d5736a0 | met in RTL simulation |
 | Tiles larger than the buffer | reported | 54.92% | bench test=large_tiles at d5736a0 | limit of the buffer (specification 7.1) |
-| Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r15a final netlists of both levels (45702e5, 42 passed); RTL at d5736a0 | met |
-| Credit latency, every lane | at most 5 cycles, equal | 4 on all 12 lanes | `make lane-latency` on the r15a final netlists (45702e5) | met |
-| Bitstream latency, every lane | at most 6 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r15a final netlists (45702e5) | met |
-| SLVT share | at most 28% | partition 9.2%, top 21.4%, farm 12.5% (routed databases) | `make own-figures` on r15a (45702e5) | met |
+| Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r17a final netlists of both levels (42 passed); RTL at d5736a0 | met |
+| Credit latency, every lane | at most 5 cycles, equal | 4 on all 12 lanes | `make lane-latency` on the r17a final netlists | met |
+| Bitstream latency, every lane | at most 6 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r17a final netlists | met |
+| SLVT share | at most 28% | partition 9.2%, top 21.5%, farm 12.5% (routed databases) | `make own-figures` on r17a | met |
 | Partition starting utilization | 54% | 54.0% | own figures, r07 (dbdc650) | met |
-| Spine and channel | at most 10 um | 9.99 and 9.72 um | own figures on r15a (45702e5) | met |
-| Skew at port registers | 5% of the period | partition met; top, sign-off's extraction: 463 clk port registers 701.4 to 741.6 ps against a mean of 733.9 ps at SS, 32.5 ps off (28.2 ps TT, 25.8 ps FF); spine within 21.7 ps, partitions within 44.4 ps | own figures on the r15a final database (45702e5) | met |
+| Spine and channel | at most 10 um | 9.99 and 9.72 um | own figures on r17a | met |
+| Skew at port registers | 5% of the period | partition met; top, sign-off's extraction: 463 clk port registers 696.0 to 744.6 ps against a mean of 730.4 ps at SS, 34.5 ps off (29.3 ps TT, 26.4 ps FF); spine within 18.9 ps, partitions within 37.9 ps | own figures on the r17a final database | met |
 | Static IR drop | 3% per rail (0.5% + 2.5%) | partition 0.19% at TT; top with the partitions joined in (`make ir-flat`): 0.95% (VDD) and 0.98% (VSS) at the top's cells, 2.22% at any cell, 2.07% as the top's share at the partitions' cells, at 156 mW; sign-off's figure, with each partition as one macro: 4.77% on VDD | r07 (dbdc650); r15a (45702e5) | met by `make ir-flat`; sign-off's figure open as a tool row |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 20, partition 26 and 18 | CI at 12f90e7, r07 (dbdc650) | met |
 | Coverage | 90% lines and branches | top 99.35% and 98.96%, partition 98.92% and 98.57% | signoff coverage at d5736a0, r07 (dbdc650) | met |
 | Synthesized size | 1.5 x the planned cells | partition 28,780 of 72,000, top 36,623 of 45,000 | signoff size at d5736a0 | met |
-| Cells as placed | about 111,000 | partition 30,320 routed; top 44,313 routed; 4 x 30,320 + 44,313 = 165,593 | r07 (dbdc650), own figures on the r15a final database | over the estimate at LANES = 3, the nearer size |
+| Cells as placed | about 111,000 | partition 30,320 routed; top 44,075 routed; 4 x 30,320 + 44,075 = 165,355 | r07 (dbdc650), own figures on the r17a final database | over the estimate at LANES = 3, the nearer size |
 
 ## Use
 
