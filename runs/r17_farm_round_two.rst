@@ -27,8 +27,8 @@ Pass 3 ran again from pass 2's database, with the recipe's command
 (``6_eco_wires2_route_pass3.log``): the 3 nets that pass 2's two
 violations name and 569 near them, 572 nets in all. It repeated the
 stopped run's counts (221 at iteration 7, 189 at 8) and ended at iteration
-20 with 8 violations: 4,247 at iteration 0, 66 at 10, 54 from 11 to 12, 22
-at 13, 16 at 18, 9 at 19.
+20 with 8 violations: 4,247 at iteration 0, 66 at 10, 54 at 11 and 12, 22
+from 13 to 15, 12 at 16, 16 at 17 and 18, 9 at 19.
 
 ============================================ =================================
 Violation                                    Where
@@ -63,7 +63,7 @@ ran by hand with the same command (the 12 nets named and 1,326 near them,
 The same pass on a copy of the pass-3 database, with 40 iterations in a
 scratch copy of ``eco_route.py``, repeated those counts to iteration 20 and
 went on: 9 at 22, 5 at 23 and 24, 6 from 27 to 31, 5 at 32, then 38 at 33
-(a stubborn-tiles iteration), 18 and 9 at 36. It was stopped in iteration
+(a stubborn-tiles iteration), 18 at 34 and 35 and 9 at 36. It was stopped in iteration
 37, whose last tile had run for over ten minutes. More iterations do not
 end this pass either.
 
@@ -123,9 +123,9 @@ partitions: the nw bitstream (-0.3 ps at SS), the se bitstream (-5.4 ps at
 FF), and the drain status of nw (-3.9 ps at SS) and ne (-0.2 ps at SS).
 r15a, with a 20 ps margin in place of the derate, read -8.7 ps at SS and
 -2.1 ps at FF. The derate of 0.855 with the ECO's 5 ps hold margin leaves
-these paths up to 5.4 ps short in flat timing, at FF, where the closing
-notes of the flow's tools find a block's hold 4 to 6 ps worse in flat
-timing than alone.
+these paths up to 5.4 ps short in flat timing, at FF. The sign-off
+command's notes on closing (``signoff help closing``) report hold inside a
+block 4 to 6 ps worse in flat timing than alone on another design.
 
 Where the slew misses come from
 ==============================
