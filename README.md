@@ -73,7 +73,8 @@ electrical` (r15a, one wire-ECO round of an earlier stage). Since then:
   it sizes its buffers as if their wires had neither resistance nor
   capacitance; estimates from placement read these nets' slews at 0.36 to
   0.63 of the extraction (r17).
-- ir: 4.77% on VDD against the top's 2.5% (r15a). This row starts with
+- ir: 4.77% on VDD against the top's 2.5% (r15a, and the same on r17a at
+  156.4 mW when tried again with signoff 1.6d). This row starts with
   'tool:'. Sign-off's analysis puts each partition's whole power on one
   node at the middle of each of its supply pin straps. `make ir-flat`,
   which joins the partitions' cells, SRAMs and grids into the top, stands
