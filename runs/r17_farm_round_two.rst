@@ -128,7 +128,7 @@ command's notes on closing (``signoff help closing``) report hold inside a
 block 4 to 6 ps worse in flat timing than alone on another design.
 
 Where the slew misses come from
-==============================
+===============================
 
 Own probes in OpenROAD on r17's databases (not committed): the flow's
 Liberty at both corners, the top's SDC, and the stage's own extraction
@@ -172,6 +172,45 @@ same nets, against the extraction (slew at the worst load):
   (``estimate_parasitics -global_routing`` after ``global_route
   -start_incremental``): 0.54 to 0.92, with 1,001 pins that have no route.
 
+Round one with an estimate for the repair (r17b)
+================================================
+
+The repair step now calls ``estimate_parasitics -placement`` after the
+incremental global route starts and reads the extraction again over it
+(``eco_wires.tcl``), so that timing still reads the extracted parasitics of
+every net the repair leaves alone, and the resizer estimates the nets that
+it changes from their placement instead of taking them as bare pins
+(EST-0027 gone from the log).
+
+Run r17b: round one of the stage with that change, in a scratch copy of
+the project, from r17's ``6_eco.odb`` (the clean build's input to round
+one), steps extract, repair and route pass 1 with the committed commands,
+then the extract step on the routed database and the slew count above:
+
+================================ ================= ======================
+Figure                           r17 (committed)   r17b (with estimate)
+================================ ================= ======================
+nets over the slew limit found   184               184
+buffers, cells resized           234, 28           267, 28
+hold endpoints, cells added      197, 199          197, 199
+new cells                        433               466
+nets to route in pass 1          2,309             2,670
+route pass 1                     2 at iteration 20 0 at iteration 16
+pins over the slew limit, SS     91                69
+pins over the slew limit, FF     183               178
+================================ ================= ======================
+
+The pins over the limit at SS fall by a quarter, and at FF hardly at all.
+At FF they lie on 8 nets, 6 of them driven by BUFx24 or BUFx16f over long
+spine wires (39, 32 and 30 pins on the three worst). In a session of the
+fast corner alone the repair finds 18 of those nets and inserts one
+buffer: once it has changed a net it judges it by its placement estimate,
+which is lighter than the extraction. Scaling the estimate's wire
+resistance and capacitance does not close that gap: with the capacitance
+times 1.24 (the ratio measured above) and the resistance times 1 to 4, the
+estimated slew of four of the ten worst nets stays at 0.40 to 0.48 of the
+extracted, while others pass it (own probe, not committed).
+
 The top's global derate on the partitions' arcs
 ===============================================
 
@@ -195,10 +234,12 @@ Open
   in a fourth of 20 or of 36 iterations. Its violations gather where the
   spine meets the north band and beside the via-stack pads, among nets of
   ECO buffers.
-- The wire ECO's repair sizes buffers with no estimate of the wires that
-  they will drive (EST-0027), and round one's buffers leave 91 pins over
-  the slew limit at SS and 182 at FF. Round two exists to mend them and
-  adds cells in the same crowded spots.
+- The wire ECO's repair sized buffers with no estimate of the wires that
+  they will drive (EST-0027), and round one's buffers left 91 pins over
+  the slew limit at SS and 182 at FF. With the placement estimate (r17b)
+  they leave 69 and 178; the estimate stays lighter than the extraction on
+  the long spine nets, and the FF misses remain. Round two exists to mend
+  them and adds cells in the same crowded spots.
 - Round two's own result, the last twin swaps on it, the top's whole
   sign-off and the project's checks have not run on the clean build.
 - Flat timing after round one misses hold by up to 5.4 ps on paths out of

@@ -130,6 +130,16 @@ set_global_routing_layer_adjustment M2-M5 0.10
 set_global_routing_layer_adjustment M6-M7 0.0
 global_route -start_incremental
 
+# The repair estimates the nets that it changes from their placement; with
+# no estimate it takes them as wires of no resistance or capacitance
+# (EST-0027). The estimate comes first and the extraction is read again over
+# it, so that timing still reads the extracted parasitics of every net that
+# the repair leaves as it is.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+
 # Slew and capacitance first, then hold; setup is met on the input and is
 # only guarded. The hold delay cells, which the platform bars, are free here
 # as in the route stage.
