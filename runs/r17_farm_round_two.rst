@@ -203,13 +203,29 @@ pins over the slew limit, FF     183               178
 The pins over the limit at SS fall by a quarter, and at FF hardly at all.
 At FF they lie on 8 nets, 6 of them driven by BUFx24 or BUFx16f over long
 spine wires (39, 32 and 30 pins on the three worst). In a session of the
-fast corner alone the repair finds 18 of those nets and inserts one
-buffer: once it has changed a net it judges it by its placement estimate,
-which is lighter than the extraction. Scaling the estimate's wire
+fast corner alone the repair finds 18 nets over the limit and inserts one
+buffer, which suggests that once it has changed a net it judges it by the
+placement estimate, lighter than the extraction. Scaling the estimate's wire
 resistance and capacitance does not close that gap: with the capacitance
 times 1.24 (the ratio measured above) and the resistance times 1 to 4, the
 estimated slew of four of the ten worst nets stays at 0.40 to 0.48 of the
 extracted, while others pass it (own probe, not committed).
+
+Round two went on from there in the same copy, by hand with the recipe's
+commands (the final step of round one, then extract, repair and the route
+passes of round two). After round one the flow read setup -31.1 ps and
+hold -6.4 ps with its margins (r17: -34.2 and -4.9). Round two's repair
+found 28 nets over the slew limit (r17: 41) and added 19 buffers (33),
+and found 146 endpoints under the hold margin (101): 166 new cells (136)
+and 329 nets changed. Its route pass 1 ended at iteration 20 with 14 violations (r17:
+27): 11 in the north spine rows (x 107.4 to 111.2 um, y 200 to 222 um),
+2 M3 spacing against the VSS pads at x 108.345 um, and one M2 short in
+``u_queue/u_record_fifo`` at (45.0, 24.2) um. Pass 2 (18 nets named, 1,121
+near them) ended at iteration 20 with 15, all on M2 and M3 at x 107 to 109
+um: 13 at y 225 to 228 um in the north spine rows and 2 at y 262 and 268
+um. Pass 3 was started and stopped at the end of the session. Round two
+does not converge with the estimate either; its misses stay in the north
+spine rows beside the via-stack pads.
 
 The top's global derate on the partitions' arcs
 ===============================================
@@ -241,7 +257,12 @@ Open
   the long spine nets, and the FF misses remain. Round two exists to mend
   them and adds cells in the same crowded spots.
 - Round two's own result, the last twin swaps on it, the top's whole
-  sign-off and the project's checks have not run on the clean build.
+  sign-off and the project's checks have not run on the clean build. The
+  clean build's eco_wires stage must run again from ``6_eco.odb`` for the
+  estimate (commit 2c0b284).
+- Every round's route misses lie in the north spine rows (x 106 to 113 um,
+  y 196 to 306 um) and beside the M3 pads of the via stacks under the
+  spine's M5 straps, where the ECO places its buffers among held wires.
 - Flat timing after round one misses hold by up to 5.4 ps on paths out of
   the partitions.
 - Slew at FF exceeds slew at SS on the same pins in sign-off's reports; the

@@ -68,4 +68,5 @@ r17a  ec_farm    round one, last twins  +19.5      n/a      -4.9     n/a        
 r17a  ec_farm    sign-off, part, FAIL   +6.1       0        +4.2     n/a        0      44,075  n/a        c5e4d6a  ``r17_farm_round_two.rst``
 r17a  ec_farm    flat timing            +13.5      0        -5.4     n/a        n/a    n/a     n/a        c5e4d6a  ``r17_farm_round_two.rst``
 r17b  ec_farm    round one, estimate    n/a        n/a      n/a      n/a        0      n/a     n/a        2c0b284  ``r17_farm_round_two.rst``
+r17b  ec_farm    round two, pass 2      n/a        n/a      n/a      n/a        15     n/a     n/a        2c0b284  ``r17_farm_round_two.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================
