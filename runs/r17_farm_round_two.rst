@@ -223,7 +223,7 @@ and 329 nets changed. Its route pass 1 ended at iteration 20 with 14 violations 
 ``u_queue/u_record_fifo`` at (45.0, 24.2) um. Pass 2 (18 nets named, 1,121
 near them) ended at iteration 20 with 15, all on M2 and M3 at x 107 to 109
 um: 13 at y 225 to 228 um in the north spine rows and 2 at y 262 and 268
-um. Pass 3 was started and stopped at the end of the session. Round two
+um, 7 of the 15 against the VSS or VDD pads. Pass 3 was started and stopped at the end of the session. Round two
 does not converge with the estimate either; its misses stay in the north
 spine rows beside the via-stack pads.
 

@@ -74,7 +74,8 @@ electrical` (r15a, one wire-ECO round of an earlier stage). Since then:
   capacitance; estimates from placement read these nets' slews at 0.36 to
   0.63 of the extraction (r17). The repair step now estimates the nets
   that it changes from their placement; round one so made leaves 69 pins
-  over at SS and 178 at FF, and its route pass ended clean (r17b).
+  over at SS and 178 at FF, and its route pass ended clean, but round two
+  so made still left 14 and 15 violations in its first two passes (r17b).
 - ir: 4.77% on VDD against the top's 2.5% (r15a, and the same on r17a at
   156.4 mW when tried again with signoff 1.6d). This row starts with
   'tool:'. Sign-off's analysis puts each partition's whole power on one
