@@ -243,6 +243,33 @@ of the partitions counts the late derate twice, about 21 ps here, which is
 pessimistic. Early, the view's arc (latest path) times 0.95 is what the top
 reads for hold, as r16 found.
 
+Picture and excerpts
+====================
+
+No new picture was drawn: r17a's layout is r16d's after round one
+(``runs/ec_farm_r16d_round1.png``, its ``6_final.def`` then) with 57 cells
+swapped for twins of the same footprint, and at the whole die neither
+r17b's cells nor the spine rows' violations show.
+
+From r17's ``6_eco_wires2_route_pass4.log`` and ``6_eco_wires1_repair.log``,
+r17a's sign-off and flat timing, and r17b's ``6_eco_wires1_repair.log`` and
+``6_eco_wires1_route_pass1.log``::
+
+  [INFO FLW-0934] ECO route pass 4: the 12 nets that the last pass's violations name
+  [INFO FLW-0936] ECO route pass 4: 1326 more nets routed again, whose wires pass within 2 um of the 8 violations
+  [INFO FLW-0932] ECO route: 24 violations, 0 nets without wires, 0 held wires changed
+  [WARNING EST-0027] no estimated parasitics. Using wire load models.
+  FAIL  lvs          7 of 8 items passed, 237 s
+          fail pending/*: nothing fails under the pending row ec_farm:lvs: remove the row
+  PASS  slack        36 of 36 items passed, 377 s
+  figures: wire_length_um=4.0065e+05 period_ns=1.25 setup_slack_ns=0.006099 hold_slack_ns=0.004167
+  SIGNOFF FAIL ec_farm (not signed off): 3 passed; failed: lvs; open: electrical; not run: ...
+  FAIL  func FF                                 245.5         0.0       -5.4      -10.7
+  FAIL  bitstream: partition output -> spine row        se    905.2  1045.4  9655.2  9795.4    9.6   -5.4    9.6   -5.4
+  [INFO RSZ-0034] Found 184 slew violations.
+  [INFO RSZ-0038] Inserted 267 buffers in 184 nets.
+  [INFO FLW-0932] ECO route: 0 violations, 0 nets without wires, 0 held wires changed
+
 Open
 ====
 
