@@ -265,7 +265,7 @@ r17a's sign-off and flat timing, and r17b's ``6_eco_wires1_repair.log`` and
   figures: wire_length_um=4.0065e+05 period_ns=1.25 setup_slack_ns=0.006099 hold_slack_ns=0.004167
   SIGNOFF FAIL ec_farm (not signed off): 3 passed; failed: lvs; open: electrical; not run: ...
   FAIL  func FF                                 245.5         0.0       -5.4      -10.7
-  FAIL  bitstream: partition output -> spine row        se    905.2  1045.4  9655.2  9795.4    9.6   -5.4    9.6   -5.4
+  FAIL  bitstream: partition output -> spine row        se           905.2   1045.4   9655.2   9795.4      9.6     -5.4      9.6     -5.4
   [INFO RSZ-0034] Found 184 slew violations.
   [INFO RSZ-0038] Inserted 267 buffers in 184 nets.
   [INFO FLW-0932] ECO route: 0 violations, 0 nets without wires, 0 held wires changed
