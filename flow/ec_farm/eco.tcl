@@ -38,8 +38,7 @@ partition_early_derate
 # equals sign-off's. It runs in a session of its own, since extract_parasitics
 # drops the router's patches from the database in memory: a database written
 # after it had thousands of spacing markers at sign-off.
-# Its SPEF is read for each corner, since read once it serves the first
-# corner only.
+# Its SPEF is read for each corner (read_extraction, eco_session.tcl).
 set spef $objects/${stem}_before.spef
 if {$::env(FARM_ECO_STEP) eq "extract"} {
     define_process_corner -ext_model_index 0 X
@@ -47,9 +46,7 @@ if {$::env(FARM_ECO_STEP) eq "extract"} {
     write_spef $spef
     exit
 }
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
+read_extraction $spef
 
 # The swaps are made and timed on the routed database in a session of their
 # own. Made by the resizer, with the global router taking its changes, they

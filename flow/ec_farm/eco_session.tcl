@@ -32,6 +32,14 @@ proc open_routed_step {threads} {
     set_thread_count $threads
 }
 
+# The stage's extraction for both flow corners: read once, it serves the
+# first corner only.
+proc read_extraction {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
 # Timing of a routed database on its extraction: slacks, the worst paths
 # and the slew and capacitance misses, with further reports after the paths.
 proc timing_report {name {more {}}} {

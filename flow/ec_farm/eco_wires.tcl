@@ -41,9 +41,7 @@ if {$step eq "extract"} {
 open_routed_step 4
 set block [ord::get_db_block]
 partition_hold_margin
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
+read_extraction $spef
 
 # The partitions' clock-to-output arcs take their earliest paths' delay
 # (eco_session.tcl).
@@ -136,9 +134,7 @@ global_route -start_incremental
 # it, so that timing still reads the extracted parasitics of every net that
 # the repair leaves as it is.
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
+read_extraction $spef
 
 # Slew and capacitance first, then hold; setup is met on the input and is
 # only guarded. The hold delay cells, which the platform bars, are free here
