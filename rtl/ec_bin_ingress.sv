@@ -145,8 +145,8 @@ module ec_bin_ingress
   // ==========================================================================
 
   // Outstanding counts every accepted word, rejected ones too, and drops by
-  // one for each binP_credit pulse. Saturation at 7 is reached only by an
-  // encoder that overruns its credits; the slot then stays busy until rst_n.
+  // one for each binP_credit pulse. Rejected words return their credits, so
+  // only a slot past 7 outstanding words leaves its count wrong until rst_n.
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       logic selected;
