@@ -17,21 +17,11 @@ foreach lib [string map {_SS_ _FF_ _slow.lib _fast.lib} $::env(LIB_FILES)] {
 }
 read_db $::env(RESULTS_DIR)/4_place.odb
 
-# The SDC's flow-only hold multicycle from scan_en to cfg_clk counts launch
-# (clk) cycles, which puts the hold check 3.75 ns after launch, and repair
-# would pad every cfg_clk scan enable by 3 ns. Counted in cycles of the
-# capturing cfg_clk, as the setup multicycle of 4 is, the check sits at the
-# launch edge.
-proc read_constraints {} {
-    read_sdc $::env(SDC_FILE)
-    set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks cfg_clk]
-}
-
 proc write_report {name script} {
     tee -quiet -file $::env(REPORTS_DIR)/$name [list uplevel #0 $script]
 }
 
-read_constraints
+read_sdc $::env(SDC_FILE)
 
 source [file dirname [info script]]/layers.tcl
 set_wire_rc -clock -layer M5
@@ -436,7 +426,7 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Port budgets on the built tree
 # -----------------------------------------------------------------------------
-read_constraints
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_report 5_cts_clock.rpt {report_clock_skew}

@@ -37,11 +37,10 @@ if {$::env(FARM_ECO_STEP) eq "extract"} {
 }
 read_extraction $spef
 
-# The routing steps' constraints, with the flow-only hold multicycle and the
-# partitions' hold margin (session.tcl), and the partitions' early
-# clock-to-output derate (eco_session.tcl)
+# The routing steps' constraints, with the partitions' hold margin
+# (session.tcl) and their early clock-to-output derate (eco_session.tcl)
 set ::clock_tree_built 1
-read_constraints
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/layers.tcl
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]

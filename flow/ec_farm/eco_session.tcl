@@ -17,13 +17,12 @@ proc open_eco_database {input} {
 }
 
 # The ECO steps' set-up after their database, as the route stage's: the
-# built tree, the SDC with the flow's hold multicycle (session.tcl), the wire
-# layers and parasitics, the regions that new cells join, and the cells that
-# repair may use.
+# built tree, the SDC, the wire layers and parasitics, the regions that new
+# cells join, and the cells that repair may use.
 set ::farm_flow_dir [file dirname [file normalize [info script]]]
 proc open_routed_step {threads} {
     set ::clock_tree_built 1
-    read_constraints
+    read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
     uplevel #0 [list source $::farm_flow_dir/layers.tcl]
     set_wire_rc -clock -layer M5

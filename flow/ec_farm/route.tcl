@@ -16,7 +16,7 @@ file mkdir $reports
 read_db $results/[dict get {repair 5_cts.odb global 6_1_repair.odb detail 6_1_grt.odb} $step]
 
 set ::clock_tree_built 1
-read_constraints
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/layers.tcl
 set_wire_rc -clock -layer M5

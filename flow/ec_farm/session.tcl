@@ -14,16 +14,6 @@ proc read_flow_corners {} {
     }
 }
 
-# The SDC's flow-only hold multicycle from scan_en to cfg_clk counts launch
-# (clk) cycles, which puts the hold check 3.75 ns after launch, and repair
-# would pad every cfg_clk scan enable by 3 ns. Counted in cycles of the
-# capturing cfg_clk, as the setup multicycle of 4 is, the check sits at the
-# launch edge.
-proc read_constraints {} {
-    read_sdc $::env(SDC_FILE)
-    set_multicycle_path -hold -end 3 -from [get_ports scan_en] -to [get_clocks cfg_clk]
-}
-
 # A tool report into the stage's report folder; the script runs at the top
 # level, since tee would join its lines into one command.
 proc write_report {name script} {

@@ -49,13 +49,13 @@ if {$signoff} {
 }
 
 # In the flow alone, paths from scan_en get the 10 ns of scan shift, the only
-# mode in which scan_en changes; function holds it at 0. Hold stays at the
-# launch edge.
+# mode in which scan_en changes; function holds it at 0. Both pairs count
+# cycles of the capturing clock, so hold stays at the launch edge.
 if {!$signoff} {
-    set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks clk]
-    set_multicycle_path -hold  7 -from [get_ports scan_en] -to [get_clocks clk]
-    set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks cfg_clk]
-    set_multicycle_path -hold  3 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+    set_multicycle_path -setup -end 8 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold  -end 7 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -setup -end 4 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+    set_multicycle_path -hold  -end 3 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 
 # -----------------------------------------------------------------------------
