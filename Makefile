@@ -32,8 +32,8 @@ include scripts/own.mk
 
 # Commands with commas are kept in variables, because $(call) splits its
 # arguments at every literal comma.
-FARM_FUNCTION    := signoff run signoff/ec_farm.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff_farm
-CLUSTER_FUNCTION := signoff run signoff/ec_cluster.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff_cluster
+FARM_FUNCTION    := signoff run signoff/ec_farm.toml --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/signoff_farm
+CLUSTER_FUNCTION := signoff run signoff/ec_cluster.toml --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/signoff_cluster
 
 CI_STEPS := model rom cases reset_xsim farm_function cluster_function \
             cluster_place cluster_early cluster_floorplan farm_early farm_floorplan
