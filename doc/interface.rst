@@ -61,15 +61,15 @@ The two resets can be asserted alone or together, in any order.
 -----------------------------
 
 ``rst_n`` alone clears every tile, word, credit and beat in flight, the slot
-and region tables, the tile queue, the error flags and the counters. It drops
-``binP_ready`` to 0 within 2 cycles of ``rst_n`` falling at the port, drops
-``bs_tvalid`` to 0 within 2 cycles, and ends any beat that was being offered
-without a ``tlast``. ``binP_ready`` returns to 1 at most 16 cycles after
-``rst_n`` rises. The AXI4-Lite port keeps working throughout, and registers
-held in ``clk`` registers read their reset values while ``rst_n`` is low. The
-requested lane map (``LANE_MAP``) is a ``cfg_clk`` register and keeps its
-value. The active map is reset to the default and loaded from ``LANE_MAP``
-before ``binP_ready`` rises.
+and region tables, the tile queue, the error flags and the counters.
+``binP_ready`` and ``bs_tvalid`` are 0 from the second ``clk`` edge that
+samples ``rst_n`` low, and a beat that was being offered ends without a
+``tlast``. ``binP_ready`` is 1 again by the 16th edge after the first edge
+that samples ``rst_n`` high. The AXI4-Lite port keeps working throughout, and
+registers held in ``clk`` registers read their reset values while ``rst_n`` is
+low. The requested lane map (``LANE_MAP``) is a ``cfg_clk`` register and keeps
+its value. The active map is reset to the default and loaded from
+``LANE_MAP`` before ``binP_ready`` rises.
 
 ``cfg_rst_n`` alone clears the AXI4-Lite slave and the ``cfg_clk`` registers:
 ``LANE_MAP`` returns to its default, and an access in progress is abandoned.
@@ -77,11 +77,12 @@ before ``binP_ready`` rises.
 it low until the second edge that samples it high, ``cfg_awready``,
 ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` are 0 and the
 slave takes nothing. A handshake that falls on that first edge is discarded,
-as it is by a master that the same reset clears. The handshake outputs are
-registers, because the port budgets leave no time for logic between a
-``cfg_`` input and a ``cfg_`` output. Coding, credits and the bitstream port are
-not affected, and the active lane map is not changed until the farm is idle
-(section 6.3).
+as it is by a master that the same reset clears. A write whose handshakes fell
+before that edge, and which has had no response, may or may not take effect.
+The handshake outputs are registers, because the port budgets leave no time
+for logic between a ``cfg_`` input and a ``cfg_`` output. Coding, credits and
+the bitstream port are not affected, and the active lane map is not changed
+until the farm is idle (section 6.3).
 
 3 Ports
 =======
@@ -172,7 +173,10 @@ oriented form with carry propagation of the standard's informative encoder:
   of every index are given by the farm's context table (section 4.5).
 * A context bin uses and updates the state of its context index.
 * A bypass bin is coded with equal probability.
-* A terminate bin is coded with ``ivlCurrRange`` reduced by 2.
+* A terminate bin is coded with ``ivlCurrRange`` reduced by 2. A terminate
+  bin of value 1 before the tile end sets the range to 2 and renormalizes, as
+  the standard's encoder does before its flush, and coding goes on without a
+  flush.
 * The tile end word codes one terminate bin of value 1, flushes the coder,
   writes a 1 bit and pads with 0 bits to a byte boundary (clause 9.3.2.5 and
   ``byte_alignment()`` of clause 7.3.2.12).
@@ -248,11 +252,13 @@ lane map only accepts maps that give every port at least two lanes.
 4.7 Throughput rules
 --------------------
 
-A lane codes one bin a cycle. It starts no new tile while it holds six
-finished tiles that have not been drained. A tile that is not the oldest
-undrained tile of its stream stops when its lane's 2 KB buffer is full. The
-tile sizes and stream counts that sustain 15 bins a cycle are derived in the
-ec_farm specification, section 7.
+A lane codes one bin a cycle. It starts no new tile while it holds six tiles
+whose final beat has not been requested. A tile that is not the oldest
+undrained tile of its stream stops when its lane's 2 KB buffer is full. A tile
+whose words stop holds back the later tiles of its lane and, through stream
+order, tiles of other lanes and streams, so one waiting tile can stop the farm
+until its words come. The tile sizes and stream counts that keep 15 of every
+16 lane-cycles coding are derived in the ec_farm specification, section 7.
 
 5 Bitstream port
 ================
@@ -279,19 +285,19 @@ stream.
 ----------
 
 The AXI4-Lite slave holds one write and one read at a time. Its ready outputs
-are registered and do not wait for a valid: ``cfg_awready`` and ``cfg_wready``
-are 1 while no write address or write data is held and no write response is
-outstanding, and ``cfg_arready`` is 1 while no read is held or answered. The
-write address and data may arrive in either order or together. A write is
-performed in the cycle after both are held, and ``cfg_bvalid`` rises at the
-next edge. A held read is answered one cycle after it is held, unless a
-complete write is held, which goes first. So when a write and a read are
-offered in one cycle, the write is performed first and the read returns the
-value after the write. Responses are OKAY unless stated below. ``cfg_wstrb``
-selects the bytes written. The following return SLVERR and have no effect:
-an address with bits 1:0 not 0, a write to a read-only or unused address, a
-read of an unused address (data 0), and a ``LANE_MAP`` write refused as in
-section 6.3.
+are registered and do not wait for a valid. ``cfg_awready`` is 1 while no
+write address is held, ``cfg_wready`` while no write data is held, and both are
+0 while a write response is outstanding. ``cfg_arready`` is 1 while no read is
+held or answered. The write address and data may arrive in either order or
+together. A write is performed, and ``cfg_bvalid`` rises, at the first
+``cfg_clk`` edge after the later of its two handshakes. A held read is answered
+with ``cfg_rvalid`` at the first edge after its handshake, unless a complete
+write is held, which goes first. So when a write and a read are offered in
+one cycle, the write is performed first and the read returns the value after
+the write. Responses are OKAY unless stated below. ``cfg_wstrb`` selects the
+bytes written. The following return SLVERR and have no effect: an address
+with bits 1:0 not 0, a write to a read-only or unused address, a read of an
+unused address (data 0), and a ``LANE_MAP`` write refused as in section 6.3.
 
 6.2 Register map
 ----------------
@@ -338,15 +344,18 @@ credits, and a ``cfg_rst_n`` alone cannot change the map under live words.
 6.4 Counters
 ------------
 
-``CYCLES`` counts ``clk`` cycles since ``rst_n`` rose. ``LANE_BINS[l]`` counts
-the bins of bins words that lane l has coded. The terminate bin that a tile
-end codes is not counted. ``TILES`` counts tiles whose last beat has
-been sent. All are 32-bit ``clk`` counters that wrap, and are read through a
-snapshot: a write of 1 to ``SNAPSHOT`` bit 0 copies all of them at one
-``clk`` edge, and ``SNAPSHOT`` bit 0 reads 1 until the copy is made. The copy
-is made within two ``clk`` edges of the write, before any later read can be
-answered, so a read that follows the write's response returns the new
-snapshot.
+``LANE_BINS[l]`` counts the bins of bins words that lane l has coded. The
+terminate bin that a tile end codes is not counted. ``TILES`` counts tiles
+whose last beat has been sent. These and ``CYCLES`` are 32-bit ``clk``
+counters that wrap, and are read through a snapshot. A write of 1 to
+``SNAPSHOT`` bit 0 copies all of them at one ``clk`` edge, and ``SNAPSHOT``
+bit 0 reads 1 until the copy is made. The copy holds every counter as it stood
+after the ``clk`` edge that performs the write (the edge at which
+``cfg_bvalid`` rises). ``CYCLES`` is then the number of ``clk`` edges after the
+first edge that samples ``rst_n`` high, up to and including that edge. A read
+that follows the write's response returns the new snapshot. ``rst_n`` also
+clears the captured copies, so the counter registers read 0 after it until the
+next ``SNAPSHOT`` write.
 
 6.5 Error flags
 ---------------

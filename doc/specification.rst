@@ -34,13 +34,13 @@ the size parameter, 3 or 4, set in ``ec_pkg`` from the trial synthesis
 The SRAMs are the ASAP7 platform's fake macros listed below, each with a
 behavioural model of the project's own in ``rtl/macros``.
 
-======================== ===================== ====== ============ ===========
-Use                      Macro                 Count  Size (um)    Ports
-======================== ===================== ====== ============ ===========
-Context state, per lane  fakeregfile_128x64    16     8.36 x 33.60 1R1W, bit mask
+======================== ===================== ====== ============= ==============
+Use                      Macro                 Count  Size (um)     Ports
+======================== ===================== ====== ============= ==============
+Context state, per lane  fakeregfile_128x64    16     8.36 x 33.60  1R1W, bit mask
 Bitstream buffer, lane   fakeram_256x64        16     16.72 x 42.00 1RW
 Tile queue, top          fakeram7_128x64       1      16.72 x 21.60 1RW
-======================== ===================== ====== ============ ===========
+======================== ===================== ====== ============= ==============
 
 2 Clocks, resets and modes
 ==========================
@@ -153,12 +153,15 @@ last word is written into the buffer.
 
 The ingress keeps a count of outstanding words for each slot. It rises with
 every accepted word, rejected ones too, and falls with every credit sent, and
-it saturates at 7. An encoder that overruns its credits by three words or
-more leaves that slot counted busy, and the farm never idle for a map load,
-until ``rst_n``. The region of a tile
-is released in the cycle its tile end leaves, and the release reaches the
-scheduler in the same cycle that the credit reaches ``binP_credit``. A slot's
-next tile start can therefore never find its previous region still taken.
+it saturates at 7. Words beyond a slot's four credits are rejected with
+``overflow`` and return their credits. An overrun that would take a slot past
+seven outstanding words leaves that slot's count, and so the farm's idle state
+for a map load, undefined until ``rst_n``.
+
+The region of a tile is released in the cycle its tile end leaves, and the
+release reaches the scheduler in the same cycle that the credit reaches
+``binP_credit``. A slot's next tile start can therefore never find its
+previous region still taken.
 
 Rejected words (interface document, section 4.4) return their credit through
 a pending count for each port and slot in ``ec_credit_return``. A pending
@@ -171,22 +174,22 @@ because a slot's credit output carries one pulse a cycle.
 The loop from a word leaving its region queue to the next word of that slot
 arriving is listed below.
 
-============================================= ======
-Step                                          Cycles
-============================================= ======
-Lane dequeue to ``binP_credit`` register      4
-Encoder turnaround, credit in to word out     2
-North input register to region queue          5
-Total                                         11
-============================================= ======
+==================================================================================================================================== ======
+Step                                                                                                                                 Cycles
+==================================================================================================================================== ======
+Lane dequeue to ``binP_credit`` register                                                                                             4
+Encoder turnaround, ``binP_credit`` register to north input register (the word on ``binP_data`` in the cycle after its credit pulse) 2
+North input register to region queue                                                                                                 5
+Total                                                                                                                                11
+==================================================================================================================================== ======
 
 A slot's four words carry up to 16 bins. The word that left holds the bins of
 the next 4 cycles, and the three queued words the 12 after them, so a lane
 fed by one slot with full words codes without a gap as long as the loop is at
 most 16 cycles. The loop is 11 cycles plus the cycle of the dequeue, which
-leaves 4 cycles of slack. With fewer bins a word, a lane needs more than one
-slot to stay busy: words of at least 3 bins on average keep a single slot
-sufficient.
+leaves 4 cycles of slack. A lane codes one tile, and so one slot's words, at a
+time, so a tile sent in words of fewer than 3 bins on average leaves gaps
+whatever the number of slots.
 
 4.3 Lane map
 ------------
@@ -257,7 +260,9 @@ staging register meanwhile. When the buffer is full the coder stalls.
 A lane starts no new tile while it holds six tiles that have not been
 drained. A tile counts from its first word until its final beat is
 requested, so the tile being written counts too, which is slightly stricter
-than six finished tiles.
+than six finished tiles. With ``bs_tready`` low, the merge requests at most 16
+beats that have not been sent, which fill the output register and its 15-beat
+skid buffer.
 
 6 Output merge and ordering
 ===========================
@@ -304,20 +309,27 @@ buffer (B = 16 kbit) is full. When a stream's oldest tile ends, the next one
 has at most B bits coded and needs S - B more, for a coded tile size S. So a
 stream completes a tile every (S - B) / r cycles, where r is the coded bit
 rate of a lane, and keeps S / (S - B) lanes busy on average. With n streams
-that have tiles in flight, the farm keeps at least 15 lanes busy when
+that have tiles in flight, the farm keeps at least L = 15 NUM_LANES / 16 lanes
+busy (15 at ``LANES`` = 4, 11.25 at ``LANES`` = 3) when
 
-    n S / (S - B) >= 15, that is S <= 15 B / (15 - n).
+    n S / (S - B) >= L, that is S <= L B / (L - n).
 
-The bound on coded tile size is listed below for some stream counts.
+The bound applies while each lane holds at most one open tile, that is with
+at most NUM_LANES tiles open. With more open tiles, a tile behind a stopped
+tile of its lane waits too, because a lane codes its tiles in order (section
+5.1). Tiles larger than the buffer can then keep fewer than L lanes busy.
 
-========== ================
-Streams n  Largest tile S
-========== ================
-12         10 KB
-8          4.3 KB
-4          2.7 KB
-1          2.1 KB
-========== ================
+The bound on coded tile size with at most one open tile a lane is listed below
+for some stream counts.
+
+========== ===================== =====================
+Streams n  S at ``LANES`` = 4    S at ``LANES`` = 3
+========== ===================== =====================
+12         10 KB                 any
+8          4.3 KB                6.9 KB
+4          2.7 KB                3.1 KB
+1          2.1 KB                2.2 KB
+========== ===================== =====================
 
 Tiles of at most 2 KB never stop on the buffer, whatever the stream count.
 Finished tiles that wait for their stream also hold buffer space, which
