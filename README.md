@@ -182,7 +182,7 @@ that gave it; runs are recorded in `runs/`.
 | Slew, every pin of the top | 320 ps at every corner | 68 pins over at SS, 71 at TT, 136 at FF (worst u_xbar_nw/_1224_/B1, 356 to 374 ps); partition met; r19's wire ECO, first round after its first route pass, before the last twin swaps: 23, 21 and 69; r20's: none, none and 7 (324.4 ps at worst) | sign-off's electrical check, r18 (22606ae); r19 (06a83df, stopped) and r20 (6d45371, first round's first route pass), sign-off with `--only electrical,slack` | open (`ec_farm:electrical` in `signoff/pending`) |
 | Sign-off of each level | `SIGNOFF PASS` | partition `SIGNOFF PASS`, 27 passed (28 at r20, with the die-area goal of the current limits); top `SIGNOFF OPEN`, 27 passed, open ir and electrical; DRC 0 and LVS clean at both levels | `make signoff`, r18 (22606ae); partition also r20 (6d45371) | partition closed; top open |
 | Sustained workload | at least 93.75% of lane-cycles | 99.92% | bench test=workload at d5736a0 | met in RTL simulation |
-| Tiles larger than the buffer | reported | 54.92% | bench test=large_tiles at d5736a0 | limit of the buffer (specification 7.1) |
+| Tiles larger than the buffer | reported | 54.92% | bench test=large_tiles at d5736a0 | outside the bound of specification 7.1, which holds with at most one open tile a lane |
 | Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r18 (22606ae) final netlists of both levels (42 passed); RTL at d5736a0 | met |
 | Credit latency, every lane | at most 5 cycles, equal | 4 on all 12 lanes | `make lane-latency` on the r18 (22606ae) final netlists | met |
 | Bitstream latency, every lane | at most 6 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r18 (22606ae) final netlists | met |
