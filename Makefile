@@ -122,21 +122,45 @@ signoff: cluster-signoff cluster-views-final farm-eco farm-power-sources
 # =============================================================================
 # Hand-off views
 # =============================================================================
-# GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC
-# of each level, collected under build/handoff after the sign-off runs. The
-# SPEF is what each level's sign-off run extracted.
-HANDOFF := build/handoff
+# GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and an
+# SDC for each mode of each level, collected under build/handoff after the
+# sign-off runs. The SPEF is what each level's sign-off run extracted. Each
+# SDC is written from the flow's SDC in that mode on the final database, with
+# the port budgets' reference registers resolved, and then loaded alone in
+# OpenSTA by scripts/check_handoff_sdc.py.
+HANDOFF       := build/handoff
+HANDOFF_MODES := func shift
+HANDOFF_NLDM   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HANDOFF_TT     = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO_$(flavour)_TT_nldm_211120.lib.gz INVBUF_$(flavour)_TT_nldm_220122.lib.gz \
+                   OA_$(flavour)_TT_nldm_211120.lib.gz SIMPLE_$(flavour)_TT_nldm_211120.lib.gz SEQ_$(flavour)_TT_nldm_220123.lib,\
+                   $(HANDOFF_NLDM)/asap7sc7p5t_$(group))) \
+                 $(foreach sram,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(HANDOFF_NLDM)/$(sram).lib)
+
+# $(call handoff_sdc,level,build folder,sign-off folder,partition views)
+handoff_sdc = $(foreach mode,$(HANDOFF_MODES),env -i PATH="$$PATH" FLOW_HOME="$(FLOW_HOME)" \
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(mode) HANDOFF_ODB=$(2)/6_final.odb HANDOFF_SDC=flow/sdc/$(1).sdc \
+	HANDOFF_OUTPUT=$(HANDOFF)/$(1)/$(1)_$(mode).sdc HANDOFF_VIEWS=$(4) \
+	$(foreach corner,SS TT FF,HANDOFF_SPEF_$(corner)=$(3)/parasitics/$(corner).spef) \
+	openroad -no_init -no_splash -exit -threads 4 -log $(HANDOFF)/logs/$(1)_$(mode).log scripts/handoff_sdc.tcl &&) true
+
+# $(call handoff_check,level,extra Liberty)
+handoff_check = python3 scripts/check_handoff_sdc.py $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF)/$(1)/$(1)_$(mode).sdc) \
+	--netlist $(HANDOFF)/$(1)/6_final.v --top $(1) $(addprefix --liberty ,$(HANDOFF_TT) $(2))
 
 .PHONY: handoff
 handoff: farm-views cluster-views-final
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/ec_farm $(HANDOFF)/ec_cluster
+	mkdir -p $(HANDOFF)/ec_farm $(HANDOFF)/ec_cluster $(HANDOFF)/logs
 	cp $(FARM_BUILD)/6_final.gds $(FARM_BUILD)/6_final.v $(FARM_BUILD)/ec_farm.lef \
-	   $(foreach corner,slow typical fast,$(FARM_BUILD)/ec_farm_$(corner).lib) flow/sdc/ec_farm.sdc $(HANDOFF)/ec_farm/
+	   $(foreach corner,slow typical fast,$(FARM_BUILD)/ec_farm_$(corner).lib) $(HANDOFF)/ec_farm/
 	cp $(CLUSTER_BUILD)/6_final.gds $(CLUSTER_BUILD)/6_final.v $(CLUSTER_BUILD)/ec_cluster.lef \
-	   $(foreach corner,slow typical fast,$(CLUSTER_BUILD)/ec_cluster_$(corner).lib) flow/sdc/ec_cluster.sdc $(HANDOFF)/ec_cluster/
+	   $(foreach corner,slow typical fast,$(CLUSTER_BUILD)/ec_cluster_$(corner).lib) $(HANDOFF)/ec_cluster/
 	for corner in SS TT FF; do \
 	  cp $(FARM_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/ec_farm/ec_farm_$$corner.spef && \
 	  cp $(CLUSTER_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/ec_cluster/ec_cluster_$$corner.spef || exit 1; \
 	done
+	$(call handoff_sdc,ec_cluster,$(CLUSTER_BUILD),$(CLUSTER_SIGNOFF),)
+	$(call handoff_sdc,ec_farm,$(FARM_BUILD),$(FARM_SIGNOFF),$(CLUSTER_BUILD))
+	$(call handoff_check,ec_cluster,)
+	$(call handoff_check,ec_farm,$(HANDOFF)/ec_cluster/ec_cluster_typical.lib)
 	ls -l $(HANDOFF)/ec_farm $(HANDOFF)/ec_cluster

@@ -231,7 +231,7 @@ constraint, SRAM and supply checks, the floorplan rules, and `signoff run
 | `make flat-timing`, `make lane-latency`, `make own-figures` | flat timing across levels, per-lane latencies, and the layout figures that sign-off leaves out |
 | `make ir-flat` | static drop of the top with every partition's cells, SRAMs and grid joined in, which stands in for sign-off's drop figure of the top (see `ec_farm:ir` in `signoff/pending`) |
 | `make signoff` | every level from RTL to GDS, `signoff run` on both with the checks above that read only the final databases beside the top's, then flat timing, the joined drop analysis and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of both levels in `build/handoff`, after the sign-off runs |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist and SPEF at three corners of both levels in `build/handoff`, after the sign-off runs, with one SDC for each mode (`func`, `shift`) of each level that sources no file and reads no variable, its port delays referred to the register that the final clock tree puts nearest each clock's mean arrival at all three corners (`scripts/handoff_sdc.tcl`); `scripts/check_handoff_sdc.py` loads each alone in OpenSTA and checks that hold from `scan_en` to every clock is timed at the launch edge |
 
 `build/` holds every result and is not committed.
 
