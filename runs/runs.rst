@@ -90,4 +90,7 @@ r20   ec_farm    round one, pass 2      n/a        n/a      n/a      n/a        
 s20   ec_farm    last twins on pass 1   -0.3       -0.3     +0.1     n/a        44     n/a     n/a        6d45371  ``r20_farm_eco_estimate.rst``
 s20e  ec_farm    round one, fallback    -42.2      -856.3   -10.4    n/a        22     n/a     n/a        d299dcf  ``r20_farm_eco_estimate.rst``
 s20e  ec_farm    last twins on pass 1   -3.7       -3.7     -1.9     n/a        22     n/a     n/a        d299dcf  ``r20_farm_eco_estimate.rst``
+r21   ec_cluster detailed route         +10.4      0        +5.0     n/a        1      27,629  n/a        ee4d7e3  ``r21_cluster_route.rst``
+s21a  ec_cluster route, later pass 2    n/a        n/a      n/a      n/a        1      n/a     n/a        trial    ``r21_cluster_route.rst``
+s21b  ec_cluster pass 2, 1 um window    n/a        n/a      n/a      n/a        5      n/a     n/a        trial    ``r21_cluster_route.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================

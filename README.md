@@ -154,10 +154,22 @@ at FF (7 endpoints in `u_config`), by sign-off's electrical and slack
 checks. Open there: the route at the strap column, and those last few
 picoseconds of setup and hold.
 
+r21, `make signoff` from an empty build folder at commit ee4d7e3 on this
+build machine, stopped in the partition's detailed route. One violation
+(Lef58EolKeepOut on M4 in lane 1, beside the pin of an SRAM output that
+nothing reads) stayed from the twelfth report to the last of 50
+iterations, where r11, with the same stage inputs, ended with none. The
+route stage's later passes and a second detailed route on its database did
+not clear it (s21a to s21c, record r21). So no stage of the top has run
+since commit ee4d7e3, whose constraints the flow's stages read unchanged
+in effect (the same setup and hold required times, r21), and the hand-off
+SDCs of commit 0af3931 have been written and checked on CI's placed top
+only (s21), not yet from a final database.
+
 Each open item stands in `signoff/pending` with its figure. The testbench's
 known weaknesses (what the ports cannot show, and the mutants that survive
 for that reason) are the `bench_*` rows of `signoff/pending`; there is no
-separate `tb/pending`. Records r06 to r20 trace the top's back end; the
+separate `tb/pending`. Records r06 to r21 trace the back end; the
 picture at the top of this page is r18's final layout.
 
 ![Routed partition](runs/ec_cluster_route.png)
