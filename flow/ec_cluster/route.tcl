@@ -82,11 +82,14 @@ write_report 6_route_check_placement.rpt {check_placement -verbose}
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
+# The router's whole schedule of 64 iterations, whose last ones (guide tiles
+# from 50, stubborn tiles from 53) work on markers that the earlier ones
+# leave: on r21 one marker stood from iteration 12 to 49 and went at 53.
 if {[info exists ::env(ROUTE_CORES)]} { set_thread_count $::env(ROUTE_CORES) }
 detailed_route \
   -output_drc           $build/reports/6_route_drc.rpt \
   -drc_report_iter_step 5 \
-  -droute_end_iter      50 \
+  -droute_end_iter      64 \
   -verbose              1
 
 # A route that has not converged by the last pass stops the flow.
