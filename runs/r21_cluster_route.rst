@@ -21,12 +21,14 @@ Runs:
   machine). The clone was brought to 0af3931 at about 22:45; the commits
   between change documents, the CI commands and the hand-off target, and
   no stage's inputs. It stopped at 23:20 in the partition's detailed route.
+- r21b: the same clone brought to 9105ab4, ``make -j2 signoff`` again from
+  02:26.
 - s21: OpenSTA runs on one flop (``tests/cases/handoff_sdc``), and
   ``scripts/handoff_sdc.tcl`` and ``scripts/check_handoff_sdc.py`` on the
   top that CI's run at 3cc0f36 placed (placement views of the partition, no
   clock tree, no extraction), in scratch folders.
 - s21a to s21d: mending r21's routed partition in scratch copies of its
-  build folder (below).
+  build folder (below); s21e: the hand-off SDCs of s21d's final partition.
 - CI at 3cc0f36 from a clean clone with an empty HOME (``.ci/run``).
 
 The scan_en multicycle
@@ -125,8 +127,55 @@ s21c    ``detailed_route`` again on the failed database         all      DRT-123
         ``pin_access`` run again
 ======= ====================================================== ======== =====================================
 
-Not yet known: why this machine's route differs from r11's, and what
-change to the partition's route clears the marker. ``make signoff`` cannot
-pass the partition's route stage on this machine until it does, so no
-stage of the top has run in r21, and no sign-off run has judged the
-committed design since r20.
+The router's own schedule has 64 iterations, of which ``route.tcl`` ran
+50. s21d ran the same stage with ``-droute_end_iter 64`` on r21's tree
+database (scratch, 01:12 to 02:24). Its counts followed r21's through
+iteration 49; the router then ran three guide-tile iterations and cleared
+the marker in its first stubborn-tile iteration:
+
+::
+
+    [INFO DRT-0195] Start 53rd stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The stage then wrote its final database and GDS. Commit 9105ab4 sets 64
+in ``route.tcl``; a route that converges before iteration 50, as r11's
+did, is unchanged by it. r21b, ``make signoff`` in the same clone brought
+to 9105ab4, started again at 02:26 from the partition's route stage, whose
+inputs had changed. Why this machine's route differs from r11's was not
+found; the wire length differs by 0.03% (186,901 um against r07's 186,949
+um of ``runs/signoff.csv``).
+
+Hand-off SDC on the final partition
+===================================
+
+s21e took s21d's final partition, extracted it with ``signoff run
+signoff/ec_cluster.toml --only parasitics`` (own --out), and ran
+``scripts/handoff_sdc.tcl`` for both modes and the check on them:
+
+::
+
+    == ec_cluster_f5e5017.sdc
+    FAIL  no variable                  $::SIGNOFF_MODE, $::env, ::env(SIGNOFF_MODE), SIGNOFF_MODE
+    FAIL  loads standalone             ==== read_sdc error: Error: ec_cluster_f5e5017.sdc, 86 sources /opt/signoff/sdc.tcl
+    == ec_cluster_func.sdc
+    PASS  no variable                  none read
+    PASS  loads standalone             no error or warning
+    PASS  hold scan_en to clk          launch clk at 0.00, capture edge clk at 0.00
+
+The shift file passed the same items. The written func SDC chose
+``g_lane[1].u_lane.u_coder.low[17]$_SDFFE_PN0P_/CLK``, 0.1 to 0.4 ps off
+the mean arrival at each corner, and the three-corner session read the
+same means as one-corner sessions at SS (225.6 ps) and FF (128.7 ps). In
+one-corner sessions on that database and extraction, the flow's SDC in
+``func`` and the written SDC gave the same worst slacks:
+
+======= ============ ==========
+Corner  Setup (ps)   Hold (ps)
+======= ============ ==========
+SS      +27.7        +9.2
+FF      +323.3       +1.6
+======= ============ ==========
+
+These are OpenSTA sessions of the project's own, not sign-off runs; the
+partition's sign-off in r21b judges it.

@@ -93,4 +93,5 @@ s20e  ec_farm    last twins on pass 1   -3.7       -3.7     -1.9     n/a        
 r21   ec_cluster detailed route         +10.4      0        +5.0     n/a        1      27,629  n/a        ee4d7e3  ``r21_cluster_route.rst``
 s21a  ec_cluster route, later pass 2    n/a        n/a      n/a      n/a        1      n/a     n/a        trial    ``r21_cluster_route.rst``
 s21b  ec_cluster pass 2, 1 um window    n/a        n/a      n/a      n/a        5      n/a     n/a        trial    ``r21_cluster_route.rst``
+s21d  ec_cluster route, 64 iterations   n/a        n/a      n/a      n/a        0      n/a     n/a        9105ab4  ``r21_cluster_route.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================

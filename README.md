@@ -157,14 +157,18 @@ picoseconds of setup and hold.
 r21, `make signoff` from an empty build folder at commit ee4d7e3 on this
 build machine, stopped in the partition's detailed route. One violation
 (Lef58EolKeepOut on M4 in lane 1, beside the pin of an SRAM output that
-nothing reads) stayed from the twelfth report to the last of 50
-iterations, where r11, with the same stage inputs, ended with none. The
-route stage's later passes and a second detailed route on its database did
-not clear it (s21a to s21c, record r21). So no stage of the top has run
-since commit ee4d7e3, whose constraints the flow's stages read unchanged
-in effect (the same setup and hold required times, r21), and the hand-off
-SDCs of commit 0af3931 have been written and checked on CI's placed top
-only (s21), not yet from a final database.
+nothing reads) stayed from iteration 12 to the last of the 50 that the
+stage allowed, where r11, with the same stage inputs, ended with none. The
+router's whole schedule of 64 iterations cleared it at iteration 53
+(s21d), and the stage runs it since commit 9105ab4. r21b, `make signoff`
+at that commit from 02:26, had not finished the partition's route when
+this page was written, so no stage of the top and no sign-off run has
+judged the committed design since r20. The constraints of commit ee4d7e3
+give the flow's stages the same setup and hold required times as before
+(r21). The hand-off SDCs of commit 0af3931 were written and checked on
+CI's placed top and on s21d's final partition, where they gave the same
+worst slacks as the flow's SDC in `func` at SS and FF (s21e, record r21),
+not yet in a `make signoff`.
 
 Each open item stands in `signoff/pending` with its figure. The testbench's
 known weaknesses (what the ports cannot show, and the mutants that survive
