@@ -21,9 +21,10 @@ lanes in all).
 
 Both levels have full RTL, a self-checking testbench, Murphi protocol models
 and their own flows, and CI runs the function and placement checks of both
-(`make ci`: 11 passed, 0 failed in 20 minutes from a clean clone with an
-empty HOME at commit 3cc0f36, with a `make signoff` running beside it; the
-coverage check took 80 s on the top and 89 s on the partition). RTL is frozen at commit d5736a0 (see below).
+(`make ci`: 11 passed, 0 failed in 21 minutes from a clean clone with an
+empty HOME at commit fdfb939, with a `make signoff` running beside it; its
+coverage lines read `PASS  coverage     3 of 3 items passed, 71 s` on the
+top and `... 102 s` on the partition). RTL is frozen at commit d5736a0 (see below).
 
 The partition `ec_cluster` is routed and signed off. Rebuilt from an empty
 build folder (r11), `signoff run signoff/ec_cluster.toml` ends in `SIGNOFF
@@ -209,7 +210,7 @@ that gave it; runs are recorded in `runs/`.
 | Skew at port registers | 5% of the period | partition met; top: 463 clk port registers 700.3 to 743.0 ps against a mean of 718.7 ps at SS, 24.3 ps off (16.6 ps TT, 15.2 ps FF), with the top's wires estimated from placement as `make signoff` runs it; spine within 10.8 ps, partitions within 29.1 ps; sign-off's port skew 35.5 ps (r17a with sign-off's extraction: 34.5 ps) | own figures and sign-off on the r18 (22606ae) final database | met |
 | Static IR drop | 3% per rail (0.5% + 2.5%) | partition 0.19% at TT; top with the partitions joined in (`make ir-flat`): 0.95% (VDD) and 0.98% (VSS) at the top's cells, 2.22% and 2.18% at any cell, 2.07% and 1.99% as the top's share at the partitions' cells, at 156.5 mW; sign-off's figure, with each partition as one macro: 4.77% on VDD | r07 (dbdc650); r18 (22606ae) | met by `make ir-flat`; sign-off's figure open as a tool row |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 20, partition 26 and 18 | CI at 12f90e7, r07 (dbdc650) | met |
-| Coverage | 90% lines and branches | top 99.35% and 98.96%, partition 98.92% and 98.57% | signoff coverage in CI at 3cc0f36 | met |
+| Coverage | 90% lines and branches | top 99.35% and 98.96%, partition 98.92% and 98.57% | signoff coverage in CI at 3cc0f36 and fdfb939 | met |
 | Synthesized size | 1.5 x the planned cells | partition 28,780 of 72,000, top 36,623 of 45,000 | signoff size at d5736a0 | met |
 | Cells as placed | about 111,000 | partition 30,320 routed; top 44,108 routed; 4 x 30,320 + 44,108 = 165,388 | r07 (dbdc650), own figures on the r18 (22606ae) final database | over the estimate at LANES = 3, the nearer size |
 
