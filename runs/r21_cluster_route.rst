@@ -142,8 +142,15 @@ The stage then wrote its final database and GDS. Commit 9105ab4 sets 64
 in ``route.tcl``; a route that converges before iteration 50, as r11's
 did, is unchanged by it. r21b, ``make signoff`` in the same clone brought
 to 9105ab4, started again at 02:26 from the partition's route stage, whose
-inputs had changed. Why this machine's route differs from r11's was not
-found; the wire length differs by 0.03% (186,901 um against r07's 186,949
+inputs had changed. In r21b the stage took the same course (counts as r21's, 0 at
+iteration 53), wrote the final partition at 03:28, and the partition's
+sign-off ended ``SIGNOFF PASS ec_cluster: 28 passed`` (not applicable:
+lock, frozen, antenna, rebuilt, levels, faults), with setup +27.7 ps at SS
+(``g_lane[1].u_lane.u_packer.fill[1]`` to
+``g_lane[1].u_lane.u_buffer.staging_data[59]``), hold +1.6 ps at FF,
+186,901 um of wire and 34.90 mW, its record check passing on all 20
+figures. The top's flow was in its tree stage at 03:47. Why this machine's
+route differs from r11's was not found; the wire length differs by 0.03% (186,901 um against r07's 186,949
 um of ``runs/signoff.csv``).
 
 Hand-off SDC on the final partition

@@ -94,4 +94,5 @@ r21   ec_cluster detailed route         +10.4      0        +5.0     n/a        
 s21a  ec_cluster route, later pass 2    n/a        n/a      n/a      n/a        1      n/a     n/a        trial    ``r21_cluster_route.rst``
 s21b  ec_cluster pass 2, 1 um window    n/a        n/a      n/a      n/a        5      n/a     n/a        trial    ``r21_cluster_route.rst``
 s21d  ec_cluster route, 64 iterations   n/a        n/a      n/a      n/a        0      n/a     n/a        9105ab4  ``r21_cluster_route.rst``
+r21b  ec_cluster sign-off, PASS         +27.7      0        +1.6     0          0      n/a     4,563      9105ab4  ``r21_cluster_route.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================

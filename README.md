@@ -31,6 +31,7 @@ build folder (r11), `signoff run signoff/ec_cluster.toml` ends in `SIGNOFF
 PASS ec_cluster: 28 passed`, again with signoff 1.6d at r13 and in `make
 signoff` at r18 (27 passed, the lock check not applicable in that clone)
 and at r20 (28 passed, with the die-area goal of the current limits),
+and, routed again on this build machine, in r21b at 9105ab4 (28 passed),
 and its record check finds every figure of `runs/signoff.csv` again (first
 signed off in r07). Its final views for the
 top are timed with sign-off's own extraction of the final database, one
@@ -160,14 +161,16 @@ build machine, stopped in the partition's detailed route. One violation
 (Lef58EolKeepOut on M4 in lane 1, beside the pin of an SRAM output that
 nothing reads) stayed from iteration 12 to the last of the 50 that the
 stage allowed, where r11, with the same stage inputs, ended with none. The
-router's whole schedule of 64 iterations cleared it at iteration 53
-(s21d), and the stage runs it since commit 9105ab4. r21b, `make signoff`
-at that commit from 02:26, had not finished the partition's route when
-this page was written, so no stage of the top and no sign-off run has
-judged the committed design since r20. The constraints of commit ee4d7e3
-give the flow's stages the same setup and hold required times as before
-(r21). The hand-off SDCs of commit 0af3931 were written and checked on
-CI's placed top and on s21d's final partition, where they gave the same
+router's whole schedule of 64 iterations clears it at iteration 53 (s21d),
+and the stage runs that schedule since commit 9105ab4. r21b, `make
+signoff` at that commit from 02:26, routed the partition clean at
+iteration 53 and signed it off again (`SIGNOFF PASS ec_cluster: 28
+passed`, setup +27.7 ps at SS and hold +1.6 ps at FF, 186,901 um of wire);
+the top's flow was in its tree stage at this page's commit, so no sign-off
+run has judged the committed top since r20. The constraints of commit
+ee4d7e3 give the flow's stages the same setup and hold required times as
+before (r21). The hand-off SDCs of commit 0af3931 were written and checked
+on CI's placed top and on s21d's final partition, where they gave the same
 worst slacks as the flow's SDC in `func` at SS and FF (s21e, record r21),
 not yet in a `make signoff`.
 
@@ -198,7 +201,7 @@ that gave it; runs are recorded in `runs/`.
 | AXI4-Lite clock | 2.5 ns, edge-aligned | tree stage: cfg_clk registers' mean 787.1 ps against 772.0 ps for clk in the north band (25 delay buffers at the cfg_clk root); final top: 99 cfg_clk port registers 755.2 to 760.6 ps at SS, placement estimate of the top's wires; sign-off's slack met | r13 tree stage (8d2209b), own figures and sign-off's slack on r18 (22606ae) | met |
 | Flat timing across levels | slack not negative | r18 top and partition, sign-off's netlists and SPEF: 85 of 88 rows pass; func setup +10.4 ps SS, hold +1.0 ps SS and -2.8 ps FF (TNS -3.9 ps), on the se bitstream from partition output to spine row; every segment meets setup (r17a: hold -5.4 ps FF on four segments); with TT added, 89 of 92, TT setup +180.4 ps and hold +6.6 ps | `make flat-timing` in `make signoff`, r18 (22606ae); TT: s19 at 1ddbf9a on r18's netlists and SPEF | setup met; hold open |
 | Slew, every pin of the top | 320 ps at every corner | 68 pins over at SS, 71 at TT, 136 at FF (worst u_xbar_nw/_1224_/B1, 356 to 374 ps); partition met; r19's wire ECO, first round after its first route pass, before the last twin swaps: 23, 21 and 69; r20's: none, none and 7 (324.4 ps at worst) | sign-off's electrical check, r18 (22606ae); r19 (06a83df, stopped) and r20 (6d45371, first round's first route pass), sign-off with `--only electrical,slack` | open (`ec_farm:electrical` in `signoff/pending`) |
-| Sign-off of each level | `SIGNOFF PASS` | partition `SIGNOFF PASS`, 27 passed (28 at r20, with the die-area goal of the current limits); top `SIGNOFF OPEN`, 27 passed, open ir and electrical; DRC 0 and LVS clean at both levels | `make signoff`, r18 (22606ae); partition also r20 (6d45371) | partition closed; top open |
+| Sign-off of each level | `SIGNOFF PASS` | partition `SIGNOFF PASS`, 27 passed (28 at r20, with the die-area goal of the current limits, and at r21b, routed again on this build machine: setup +27.7 ps SS, hold +1.6 ps FF); top `SIGNOFF OPEN`, 27 passed, open ir and electrical; DRC 0 and LVS clean at both levels | `make signoff`, r18 (22606ae); partition also r20 (6d45371) and r21b (9105ab4) | partition closed; top open |
 | Sustained workload | at least 93.75% of lane-cycles | 99.92% | bench test=workload at d5736a0 | met in RTL simulation |
 | Tiles larger than the buffer | reported | 54.92% | bench test=large_tiles at d5736a0 | outside the bound of specification 7.1, which holds with at most one open tile a lane |
 | Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r18 (22606ae) final netlists of both levels (42 passed); RTL at d5736a0 | met |
