@@ -25,18 +25,14 @@ set nldm   [setting FLOW_HOME]/platforms/asap7/lib/NLDM
 # reference register of each clock is the one nearest its mean arrival at
 # every corner.
 set corners {SS slow TT typical FF fast}
+source [file dirname [info script]]/../flow/ec_cluster/load.tcl
 define_corners {*}[dict keys $corners]
 dict for {corner view} $corners {
-    foreach flavour {LVT RVT SLVT} {
-        foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            read_liberty -corner $corner $nldm/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$release.lib.gz
-        }
-        read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-    }
-    foreach sram [dict get {ec_farm fakeram7_128x64 ec_cluster {fakeregfile_128x64 fakeram_256x64}} $level] {
-        read_liberty -corner $corner $nldm/$sram.lib
+    foreach library [corner_libraries $view] {
+        read_liberty -corner $corner $library
     }
     if {$views ne ""} {
+        read_liberty -corner $corner $nldm/fakeram7_128x64.lib
         read_liberty -corner $corner $views/ec_cluster_$view.lib
     }
 }
