@@ -149,7 +149,7 @@ lock, frozen, antenna, rebuilt, levels, faults), with setup +27.7 ps at SS
 (``g_lane[1].u_lane.u_packer.fill[1]`` to
 ``g_lane[1].u_lane.u_buffer.staging_data[59]``), hold +1.6 ps at FF,
 186,901 um of wire and 34.90 mW, its record check passing on all 20
-figures. The top's flow was in its tree stage at 03:47. Why this machine's
+figures. The top's flow was in its tree stage at 03:47. The picture is r21b's final partition (``ec_cluster_r21b_route.png``, from its DEF by ``scripts/layout_png.py``). Why this machine's
 route differs from r11's was not found; the wire length differs by 0.03% (186,901 um against r07's 186,949
 um of ``runs/signoff.csv``).
 
