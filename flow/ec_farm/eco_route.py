@@ -324,7 +324,8 @@ def main():
               tech_db.findRoutingLayer(block.getMaxRoutingLayer()).getName())
     if layers != ("M2", "M7"):
         fail(f"the database routes signals on {layers[0]} to {layers[1]}, not M2 to M7")
-    design.evalTclString("set_thread_count 8")
+    # Twelve threads, as the route stage; the result depends on the count.
+    design.evalTclString("set_thread_count 12")
     drc = os.path.join(REPORTS, f"{STEM}_drc_pass{PASS}.rpt")
     if os.path.exists(drc):
         os.remove(drc)

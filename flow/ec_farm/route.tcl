@@ -159,9 +159,10 @@ if {$step eq "repair"} {
     # The filled database, from which detailed routing can be taken again
     write_db $results/6_2_fill.odb
 
-    # Eight threads, as the partition's routing uses; the result depends on
-    # the count.
-    set_thread_count 8
+    # Twelve threads: the top's stages run alone at this point of the build,
+    # and the router's run time falls with the count. The result depends on
+    # the count, which is fixed here.
+    set_thread_count 12
     # The layers are those that layers.tcl sets: signals on M2 to M7. The
     # router writes its report, empty when clean, at the end of every run.
     file delete -force $reports/6_route_drc.rpt
