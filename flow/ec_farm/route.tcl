@@ -96,7 +96,13 @@ if {$step eq "repair"} {
     # their regions and are legalized, and the next step routes the whole top
     # again in a session of its own.
     set_placement_padding -global -left 0 -right 0
-    repair_design
+    # Slew at a 25% margin, as the wire ECO's first round repairs it. With
+    # this repair at the limit itself, that round found on the routed top
+    # 184 nets over the limit at a 10% margin (r18) and 367 at 25% (r20),
+    # and placed 466 and 823 new cells among held wires; r18's route ended
+    # clean and r20's left 44 violations. Repaired here, before any wire is
+    # drawn, those nets leave the ECO less to place and route.
+    repair_design -slew_margin 25 -cap_margin 10
     estimate_parasitics -global_routing
     unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
     repair_timing -setup -hold -setup_margin 10 -hold_margin 5 -repair_tns 100 -verbose
