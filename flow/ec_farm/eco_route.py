@@ -329,12 +329,21 @@ def main():
     drc = os.path.join(REPORTS, f"{STEM}_drc_pass{PASS}.rpt")
     if os.path.exists(drc):
         os.remove(drc)
-    # Twenty iterations: the late ones gain little here and take longest. The
-    # r15a pass on 2,942 nets had 4 violations at iteration 20 and 3 at 40;
-    # the next pass on 4,450 nets held 116 to 149 from iteration 18 to 30,
-    # at 3 to 11 minutes an iteration. What is left goes to the next pass,
-    # which routes the nets that the violations name with every other held.
-    design.evalTclString(f"detailed_route -output_drc {drc} -droute_end_iter 20 -verbose 1")
+    # The first pass runs the router's whole schedule of 64 iterations, which
+    # stops as soon as no violation is left; a later pass runs twenty. In the
+    # router's schedule (its strategy table, as read in OpenROAD's source)
+    # the iterations after twenty route each box with higher costs and, from
+    # 42 and 50, more search effort, and rip up every net of small boxes at
+    # 25, 33, 41, 49 and 57. On the partition a violation that stood from
+    # iteration 12 to 49 was cleared at 53 (s21d). A twenty-iteration pass
+    # here hands what it leaves to a later pass, which routes the nets
+    # within 2 um of each violation again and has not ended clean on any
+    # build (r19: 1 violation into 33; r20: 44 into 1,039 at iteration 5).
+    # A later pass stops at twenty: the r15a pass on 4,450 nets held 116 to
+    # 149 violations from iteration 18 to 30, at 3 to 11 minutes an
+    # iteration.
+    end_iteration = 64 if PASS == 1 else 20
+    design.evalTclString(f"detailed_route -output_drc {drc} -droute_end_iter {end_iteration} -verbose 1")
 
     for net in held:
         for swire in list(net.getSWires()):
