@@ -52,7 +52,7 @@ ci:
 	$(MAKE) --no-print-directory ci-report
 
 ci-model:
-	$(call ci_step,model,python3 -m pytest -q tests/test_model.py)
+	$(call ci_step,model,python3 -m pytest -q tests/test_model.py tests/test_route_markers.py)
 	$(call ci_step,rom,python3 model/gen_context_rom.py --check)
 	$(call ci_step,cases,python3 tests/gen_cases.py --check)
 	$(call ci_step,reset_xsim,$(MAKE) --no-print-directory reset-xsim)

@@ -20,7 +20,7 @@ $(eval $(call farm_fingerprint,cts,$(FARM_CTS_INPUTS)))
 $(eval $(call farm_fingerprint,repair,$(FARM_REPAIR_INPUTS)))
 $(eval $(call farm_fingerprint,global_route,$(FARM_GLOBAL_ROUTE_INPUTS)))
 $(eval $(call farm_fingerprint,route,$(FARM_ROUTE_INPUTS)))
-FARM_ECO_WIRES_INPUTS    = $(FARM_BUILD)/6_eco.odb $(FARM_FLOW)/eco_wires.tcl $(FARM_FLOW)/eco_route.py $(FARM_FLOW)/eco_session.tcl $(FARM_FLOW)/final_outputs.tcl \
+FARM_ECO_WIRES_INPUTS    = $(FARM_BUILD)/6_eco.odb $(FARM_FLOW)/eco_wires.tcl $(FARM_FLOW)/eco_route.py $(FARM_FLOW)/abstract_markers.py $(FARM_FLOW)/eco_session.tcl $(FARM_FLOW)/final_outputs.tcl \
                            $(FARM_FLOW)/session.tcl $(FARM_FLOW)/regions.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib) \
                            $(addprefix $(FARM_VIEWS)/ec_cluster_,slow_outputs.txt fast_outputs.txt)
@@ -94,13 +94,32 @@ $(FARM_BUILD)/6_eco.odb: $(FARM_BUILD)/eco.sha256
 # and those near them, up to three passes; a pass that fails otherwise stops
 # the stage. The second round repairs on the first round's routed
 # extraction.
+#
+# The router sees each partition as its abstract, whose obstruction covers
+# M1 to M5 to within 31 nm of the partition's edge. On r22 the first round's
+# three passes each ended with one M3 spacing between a top net and
+# u_cluster_nw's obstruction, at its north edge (y 301.289 um), on another
+# net each time. When the third pass leaves only violations whose sources
+# name a partition instance (abstract_markers.py), its database stands as
+# the round's route, the stage says so in a warning (FLW-0955) and in
+# STEM_route_left.txt, and sign-off's drc judges those places on the merged
+# layout, where the partition's own shapes stand in for its abstract. Any
+# other violation still fails the stage.
+# $(call farm_route_partition_markers,stem,last pass)
+define farm_route_partition_markers
+{ test -f $(FARM_BUILD)/$(1)_routed-pass$(2).odb || exit 1; \
+	  python3 $(FARM_FLOW)/abstract_markers.py $(FARM_BUILD)/reports/$(1)_drc_pass$(2).rpt u_cluster_ \
+	    > $(FARM_BUILD)/$(1)_route_left.txt || { cat $(FARM_BUILD)/$(1)_route_left.txt; exit 1; }; \
+	  cp $(FARM_BUILD)/$(1)_routed-pass$(2).odb $(FARM_BUILD)/$(1)_routed.odb; \
+	  echo "[WARNING FLW-0955] wire ECO: route pass $(2) left only violations against a partition's abstract, which sign-off's drc judges on the merged layout; $$(cat $(FARM_BUILD)/$(1)_route_left.txt)"; }
+endef
 FARM_ECO_WIRES = $(FARM_ORFS) RUN_SCRIPT=$(FARM_FLOW)/eco_wires.tcl
 # $(call farm_eco_wires_round,input database,output stem)
 define farm_eco_wires_round
 	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=extract FARM_ECO_WIRES_IN=$(1) FARM_ECO_WIRES_OUT=$(2) RUN_LOG_NAME_STEM=$(2)_extract run
 	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=repair FARM_ECO_WIRES_IN=$(1) FARM_ECO_WIRES_OUT=$(2) RUN_LOG_NAME_STEM=$(2)_repair run
-	rm -f $(FARM_BUILD)/$(2)_routed*.odb
-	$(call farm_route_passes,$(2),1 2 3)
+	rm -f $(FARM_BUILD)/$(2)_routed*.odb $(FARM_BUILD)/$(2)_route_left.txt
+	$(call farm_route_passes,$(2),1 2 3) || $(call farm_route_partition_markers,$(2),3)
 	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=extract FARM_ECO_WIRES_IN=$(2)_routed.odb FARM_ECO_WIRES_OUT=$(2) RUN_LOG_NAME_STEM=$(2)_extract_routed run
 	$(FARM_ECO_WIRES) FARM_ECO_WIRES_STEP=final FARM_ECO_WIRES_IN=$(2)_routed.odb FARM_ECO_WIRES_OUT=$(2) RUN_LOG_NAME_STEM=$(2)_final run
 endef
