@@ -95,4 +95,11 @@ s21a  ec_cluster route, later pass 2    n/a        n/a      n/a      n/a        
 s21b  ec_cluster pass 2, 1 um window    n/a        n/a      n/a      n/a        5      n/a     n/a        trial    ``r21_cluster_route.rst``
 s21d  ec_cluster route, 64 iterations   n/a        n/a      n/a      n/a        0      n/a     n/a        9105ab4  ``r21_cluster_route.rst``
 r21b  ec_cluster sign-off, PASS         +27.7      0        +1.6     0          0      n/a     4,563      9105ab4  ``r21_cluster_route.rst``
+s22   ec_farm    global route, at limit +2.0       0        -1.4     0          n/a    n/a     n/a        12d24a5  ``r22_farm_release.rst``
+r22   ec_cluster sign-off, PASS         +27.7      0        +1.6     0          0      n/a     4,563      9e6152f  ``r22_farm_release.rst``
+r22   ec_farm    global route, 25%      -12.7      -43.6    +2.2     0          n/a    n/a     n/a        744e2a4  ``r22_farm_release.rst``
+r22   ec_farm    detailed route, clean  n/a        n/a      n/a      0          0      n/a     n/a        744e2a4  ``r22_farm_release.rst``
+r22   ec_farm    ECO, twins             +19.0      n/a      -18.1    n/a        0      n/a     n/a        cc3cf22  ``r22_farm_release.rst``
+r22   ec_farm    round one, pass 3      n/a        n/a      n/a      n/a        1      n/a     n/a        cc3cf22  ``r22_farm_release.rst``
+s22x  ec_farm    last twins, part       +17.7      0        -0.3     n/a        1      n/a     n/a        ad77a2c  ``r22_farm_release.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================

@@ -20,165 +20,108 @@ lanes in all).
 ## Status
 
 Both levels have full RTL, a self-checking testbench, Murphi protocol models
-and their own flows, and CI runs the function and placement checks of both
-(`make ci`: 11 passed, 0 failed in 21 minutes from a clean clone with an
-empty HOME at commit fdfb939, with a `make signoff` running beside it; its
-coverage lines read `PASS  coverage     3 of 3 items passed, 71 s` on the
-top and `... 102 s` on the partition). RTL is frozen at commit d5736a0 (see below).
+and their own flows. CI runs the function and placement checks of both
+(`make ci`: 11 passed, 0 failed in 27 minutes from a clean clone with an
+empty HOME at commit 744e2a4, niced beside the top's detailed route; its
+coverage lines read `PASS  coverage     3 of 3 items passed, 98 s` on the
+top and `... 180 s` on the partition). RTL is frozen at commit d5736a0 (see
+below).
 
-The partition `ec_cluster` is routed and signed off. Rebuilt from an empty
-build folder (r11), `signoff run signoff/ec_cluster.toml` ends in `SIGNOFF
-PASS ec_cluster: 28 passed`, again with signoff 1.6d at r13 and in `make
-signoff` at r18 (27 passed, the lock check not applicable in that clone)
-and at r20 (28 passed, with the die-area goal of the current limits),
-and, routed again on this build machine, in r21b at 9105ab4 (28 passed),
-and its record check finds every figure of `runs/signoff.csv` again (first
-signed off in r07). Its final views for the
-top are timed with sign-off's own extraction of the final database, one
-corner a session (r11).
+The partition `ec_cluster` is routed and signed off: `signoff run
+signoff/ec_cluster.toml` ends in `SIGNOFF PASS ec_cluster: 28 passed` in
+r21b and again in r22 (`make signoff` on this build machine, setup +27.7 ps
+at SS, hold +1.6 ps at FF, 186,901 um of wire), and its record check finds
+every figure of `runs/signoff.csv` again (first signed off in r07). Its
+final views for the top are timed with sign-off's own extraction of the
+final database, one corner a session.
 
-The top `ec_farm` is routed and not signed off: two checks stay open. Its
-detailed route had stalled in the spine (r10 to r12); the top's placement
-now spreads the cells again after repair, and the router ends with zero
-violations (r13). The ECO stage (`make farm-eco`) then works on the routed
-database in three steps. It swaps cells for twins of the same footprint,
-which keeps every wire (r14). It adds the slew and hold buffers that no
-swap can replace, and routes only the nets that it changed: every other
-net is held for the router as fixed shapes and keeps its wires exactly
-(r15). A second round repairs the slew that the first round's route left,
-where it left any (since r19). Last, it swaps twins again for the timing
-that the new wires changed.
+The top `ec_farm` is routed and not signed off. After its detailed route,
+the ECO stage (`make farm-eco`) swaps cells for threshold-voltage twins of
+the same footprint, which keeps every wire; then adds the slew and hold
+buffers that no swap can replace and routes only the nets that it changed,
+every other wire held as fixed shapes, in up to two rounds; then swaps
+twins again for the timing that the new wires changed.
 
-The last `make signoff` that ran to its end did so from a clean clone at commit 22606ae,
-with an empty HOME (r18, 23:48 to 03:14; the stages whose inputs had not
-changed came from the build folder by their content stamps: those of r16d
-and r17, and the ECO stage's twin swaps from a first start at 3f0a210). It ended with make's error status, since the top's sign-off is
-not a pass and flat timing has a miss:
+The last `make signoff` that ran to its end did so at commit 22606ae (r18)
+and ended with make's error status:
 
-- `signoff run signoff/ec_cluster.toml`: `SIGNOFF PASS ec_cluster: 27
-  passed`.
-- `signoff run signoff/ec_farm.toml -j 8`: `SIGNOFF OPEN ec_farm (not
-  signed off): 27 passed; open: ir, electrical`. Slack, routing, drc
-  (0 violations), lvs and the record pass. Setup +9.2 ps at SS and hold
-  +1.4 ps at FF (+18.9 ps SS, +9.6 ps TT), met at every corner in func and
-  shift, with TNS 0.
-- electrical (open): 68 pins over the 320 ps slew limit at SS, 71 at TT
-  and 136 at FF (r17a: 91, 93 and 182). They lie on nets that the wire
-  ECO's first round routed again past its new cells. Its second round,
-  which repairs them on the first round's routed extraction, has not ended
-  its route on any build. On r18 its three passes left 2, 6 and 7
-  violations, in the spine rows beside an M5 strap's via-stack pads and
-  where the spine meets the north band. So the stage kept the first
-  round's routed database, as it now does in that case (commit 3f0a210,
-  warning FLW-0944). Since commit 22606ae the ECO moves its new cells
-  0.5 um clear of the M5 straps. On the same database, that took round
-  two's first pass from 14 violations to 4 (r18a), but not to zero.
-- ir (open, a 'tool:' row): 4.77% on VDD against the top's 2.5%, at
-  156.5 mW. Sign-off's analysis puts each partition's whole power on one
-  node at the middle of each of its supply pin straps. `make ir-flat`,
-  which joins the partitions' cells, SRAMs and grids into the top, stands
-  in for it and passes on r18: 0.95% at the top's cells, 2.22% at any cell
-  against 3%, and 2.07% as the top's share at the partitions' cells.
-- Flat timing across both levels (`make flat-timing` on sign-off's
-  netlists and SPEF): 85 of 88 rows pass. Setup +10.4 ps at SS. Hold +1.0
-  ps at SS and -2.8 ps at FF (TNS -3.9 ps), on one segment, the se
-  bitstream from partition output to spine row (r17a: -5.4 ps on four).
-  Flat timing now has a TT corner too (commit 1ddbf9a): on r18's netlists
-  and SPEF it reads setup +180.4 ps and hold +6.6 ps at TT, every segment
-  met there, 89 of 92 rows (s19).
-  A partition's view has one clock-to-output arc an output, from its
-  latest path, and the top's global derate scales it again (r17), so
-  sign-off's hold on paths out of a partition is optimistic by the spread
-  of the partition's paths (14 to 24 ps at FF, r16). The ECO times those
-  arcs with an early derate from the partition's earliest arrivals
-  (0.855), and with its 5 ps hold margin this leaves that path 2.8 ps
-  short.
-- The project's own checks on the final databases pass: lane latencies
-  of 5 (bin word), 4 (credit) and 5 (bitstream) cycles on all 12 lanes
-  (42 passed), the four-state reset simulation (50 passed), the shift of
-  all 16 scan chains (40 passed), and the layout figures (34 passed).
-- The hand-off views were written (`build/handoff`); see
-  `handoff_views` in `signoff/pending`.
+- `SIGNOFF PASS ec_cluster: 27 passed`.
+- `SIGNOFF OPEN ec_farm (not signed off): 27 passed; open: ir, electrical`.
+  Slack, routing, drc (0 violations), lvs and the record pass; setup +9.2
+  ps at SS and hold +1.4 ps at FF, met at every corner in func and shift.
+  - electrical: 68 pins over the 320 ps slew limit at SS, 71 at TT and
+    136 at FF, on nets that the wire ECO's first round had routed again
+    past its new cells; its second round, which was to mend them, did not
+    route clean and was dropped (warning FLW-0944).
+  - ir, a 'tool:' row: 4.77% on VDD against 2.5%, with each partition's
+    power on one node of each supply pin strap; `make ir-flat`, which joins
+    the partitions' cells, SRAMs and grids into the top, stands in and
+    passes (0.95% at the top's cells, 2.22% at any cell against 3%).
+- Flat timing across both levels: hold -2.8 ps at FF on one segment (the
+  se bitstream, partition output to spine row); setup met.
+- The project's own checks on the final databases passed (lane latencies,
+  four-state reset simulation, shift of all 16 scan chains, layout
+  figures), and the hand-off views were written.
 
-Since r18 the wire ECO has changed at the causes of both misses (records
-r19 and r20):
+What the top's flow has gained since, and what runs have shown of it (none
+has yet reached the end of a `make signoff`; records r19 to r22):
 
-- Its repair times the nets that it changes by their placement estimate,
-  which left out the vias of the routed nets: r18's slew misses lay on
-  nets that it had sized so (0.29 to 0.44 of sign-off's slew), and on
-  scratch run s19c it read the skid buffer's worst path at +3.5 ps of
-  setup where the routed database read -58.3 ps. The estimate now takes
-  twice the platform's signal wire resistance (commit d13117b); the nets of
-  more than 16 loads that the repair made or changed are repaired again to
-  30% of the slew limit (06a83df).
-- The first round repairs slew at a 25% margin, then setup by the
-  resizer's moves, then hold (d13117b); the second round, on the first
-  round's routed extraction, at 10% (c716542).
-- New and resized cells keep clear of the clock nets' wires on M1 to M2
-  as well as of the M5 straps, so that the route takes up a clock net only
-  beside a cell left in a keep-out for want of free sites (d13117b,
-  6d45371).
+- The wire ECO estimates the nets that it changes at twice the platform's
+  wire resistance, repairs nets of more than 16 loads that it made again to
+  30% of the slew limit, repairs slew at a 25% margin in its first round
+  and 10% in its second, then setup, then hold (d13117b, 06a83df, c716542).
+- Its new and resized cells keep 0.5 um clear of the M5 straps and 54 nm
+  clear of the clock nets' wires on M1 to M2, or where no free site allows
+  that, clear of the straps and clock wires themselves (22606ae, 6d45371,
+  d299dcf).
 - The 768 registers that partition outputs feed take 8 ps more hold
-  uncertainty in both ECO stages (06a83df).
-- Both ECO stages read the extraction before the constraints, so that the
-  port budgets' reference register is chosen on extracted clock arrivals,
-  as sign-off chooses it (7be96fe): read before it, the SDC took a register
-  40.5 ps earlier than sign-off's, and the flow read the `bs_tready` input
-  path at +36.9 ps of setup where sign-off read -3.7 ps (s20e). No build
-  has run this change yet.
+  uncertainty in both ECO stages (06a83df); both read the extraction before
+  the constraints, so that the port budgets' reference register is the
+  one sign-off chooses (7be96fe).
+- The route stage repairs slew at the ECO's 25% margin before detailed
+  routing (744e2a4), and the ECO's first route pass runs the router's whole
+  schedule of 64 iterations (cc3cf22).
+- The SDC's hold multicycle from `scan_en` to `cfg_clk` counts capture
+  cycles (ee4d7e3), which changes no stage's timing, and `make handoff`
+  writes a standalone SDC for each mode of each level (0af3931).
+- On r20 (6d45371) the first round's route left 44 violations after its
+  first pass, 25 of them beside the spine's strap column, and its second
+  pass read 1,039 at iteration 5 when the build was stopped. On r20's input
+  with d299dcf (scratch s20e) the first pass left 22; with the last twin
+  swaps that database read no pin over the slew limit, setup -3.7 ps at SS
+  (the `bs_tready` input path) and hold -1.9 ps at FF, by sign-off's
+  electrical and slack checks.
 
-No `make signoff` has yet run these changes to its end. r19 (06a83df) was
-stopped in its first round's second route pass. r20, `make signoff` at
-6d45371 from 11:39, signed off the partition again (`SIGNOFF PASS
-ec_cluster: 28 passed`). Its first round's route left 44 violations after
-its first pass (11:54 to 13:12), 25 of them beside the spine's strap
-column, where 32 of the round's repeaters found no free site outside the
-keep-outs; its second pass read 1,039 at iteration 5, and the build was
-stopped there at 13:53, hours short of sign-off.
-On the first pass's database, sign-off's electrical and slack checks (run
-with `--only`) read no pin over the slew limit at SS or TT and 7 at FF
-(324.4 ps at worst, on scan-enable nets), setup -40.8 ps at SS and hold
--8.4 ps at FF. The last twin swaps, run on that database in a scratch copy
-(s20), took them to setup -0.3 ps at SS (one input-port path,
-`bs_tready` to a skid entry's clock gate) and hold +0.1 ps at FF, by the
-same sign-off checks. The hold miss before the swaps is a cfg_clk to clk
-path whose clk side read 33.7 ps more at FF after the route, in the clock
-root's stages, whose wires the route had not changed.
-
-Since commit d299dcf a cell that finds no free site outside the keep-outs
-takes the nearest one clear of the straps themselves and of the clock
-wires. Round one with it on r20's input (scratch s20e) left 8 cells on a
-strap or clock wire in place of 32, and its first route pass 22
-violations in place of 44, 17 of them still at the strap column. With the
-last twin swaps its database read no pin over the slew limit at any
-corner, setup -3.7 ps at SS (the `bs_tready` input path) and hold -1.9 ps
-at FF (7 endpoints in `u_config`), by sign-off's electrical and slack
-checks. Open there: the route at the strap column, and those last few
-picoseconds of setup and hold.
-
-r21, `make signoff` from an empty build folder at commit ee4d7e3 on this
-build machine, stopped in the partition's detailed route. One violation
-(Lef58EolKeepOut on M4 in lane 1, beside the pin of an SRAM output that
-nothing reads) stayed from iteration 12 to the last of the 50 that the
-stage allowed, where r11, with the same stage inputs, ended with none. The
-router's whole schedule of 64 iterations clears it at iteration 53 (s21d),
-and the stage runs that schedule since commit 9105ab4. r21b, `make
-signoff` at that commit from 02:26, routed the partition clean at
-iteration 53 and signed it off again (`SIGNOFF PASS ec_cluster: 28
-passed`, setup +27.7 ps at SS and hold +1.6 ps at FF, 186,901 um of wire);
-the top's flow was in its tree stage at this page's commit, so no sign-off
-run has judged the committed top since r20. The constraints of commit
-ee4d7e3 give the flow's stages the same setup and hold required times as
-before (r21). The hand-off SDCs of commit 0af3931 were written and checked
-on CI's placed top and on s21d's final partition, where they gave the same
-worst slacks as the flow's SDC in `func` at SS and FF (s21e, record r21),
-not yet in a `make signoff`.
+r22 and r22b (`make signoff` on this build machine, record r22) carried
+the top on from r21b's tree stage with the last four of those changes. The
+route stage's repair at the 25% margin left no pin over the slew limit at
+global route (21 with the repair at the limit, scratch s22), for setup -12.7
+ps against +2.0 ps there. The detailed route ended clean at iteration 7.
+The twin swaps took setup from -33.3 to +19.0 ps and hold from -20.9 to
+-18.1 ps (flow margins). The wire ECO's first round placed 592 new and 67
+resized cells (r20: 823 and 140); its first route pass, on the router's
+whole schedule, fell from 13,320 violations to 1 in 42 minutes, and each of
+its three passes ended with one M3 spacing between a top net and the
+obstruction of `u_cluster_nw`'s abstract at the partition's north edge,
+where the partition itself has no shape (its M3 wires near that edge lie
+at x 30 to 37 um; the markers at x 88 to 98 um). r22 stopped there. Since
+ad77a2c such a route stands for sign-off to judge (warning FLW-0955), and
+r22b, from 07:41, was running that stage again when this page was
+written. Continued by hand from r22's third pass, then the last twin
+swaps (scratch s22x, second round not run), sign-off with `--only
+drc,lvs,electrical,slack,routing` read: drc and lvs pass; routing fails on
+that one marker (sign-off reads the partition's abstract too); setup
++17.7 ps at SS and hold -0.3 ps at FF (2 endpoints, `u_config/lane_map_q`
+to `active_map`, cfg_clk to clk); one pin over the slew limit at SS in func
+and shift (`u_row_north/_0955_/A`, 370.2 ps), which the ECO's second round is
+to mend. So the top is not yet signed off, and the hand-off SDCs have not
+yet been written from a final database of the top.
 
 Each open item stands in `signoff/pending` with its figure. The testbench's
 known weaknesses (what the ports cannot show, and the mutants that survive
 for that reason) are the `bench_*` rows of `signoff/pending`; there is no
-separate `tb/pending`. Records r06 to r21 trace the back end; the
-picture at the top of this page is r18's final layout.
+separate `tb/pending`. Records r06 to r22 trace the back end; the picture
+at the top of this page is r18's final layout.
 
 ![Routed partition](runs/ec_cluster_route.png)
 
@@ -197,11 +140,11 @@ that gave it; runs are recorded in `runs/`.
 
 | Target | Bound | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, func, SS, 5% OCV | 1.25 ns | partition signed off: setup +30.3 ps SS, hold +0.6 ps FF; top as `make signoff` built it, sign-off's extraction: setup +9.2 ps SS, hold +1.4 ps FF (+18.9 ps SS, +9.6 ps TT), met at every corner in func and shift, TNS 0 (r17a: +6.1 ps, +4.2 ps); r20's wire ECO, first round after its first route pass: setup -40.8 ps SS, hold -8.4 ps FF, and with the last twin swaps (scratch s20) -0.3 ps and +0.1 ps | r07 (dbdc650); r18 (`make signoff` at 22606ae); r20 (6d45371), sign-off with `--only electrical,slack` | met at both levels by sign-off; flat hold open (below) |
+| Core clock, func, SS, 5% OCV | 1.25 ns | partition signed off: setup +27.7 ps SS, hold +1.6 ps FF; top as `make signoff` last built it to its end: setup +9.2 ps SS, hold +1.4 ps FF, met at every corner in func and shift; r22's top after the wire ECO's first round and the last twin swaps (scratch s22x, second round not run): setup +17.7 ps SS, hold -0.3 ps FF (2 endpoints, cfg_clk to clk in `u_config`) | partition r21b (9105ab4) and r22; top r18 (`make signoff` at 22606ae); s22x (ad77a2c's flow on r22's build, sign-off with `--only`) | partition met; top open |
 | AXI4-Lite clock | 2.5 ns, edge-aligned | tree stage: cfg_clk registers' mean 787.1 ps against 772.0 ps for clk in the north band (25 delay buffers at the cfg_clk root); final top: 99 cfg_clk port registers 755.2 to 760.6 ps at SS, placement estimate of the top's wires; sign-off's slack met | r13 tree stage (8d2209b), own figures and sign-off's slack on r18 (22606ae) | met |
 | Flat timing across levels | slack not negative | r18 top and partition, sign-off's netlists and SPEF: 85 of 88 rows pass; func setup +10.4 ps SS, hold +1.0 ps SS and -2.8 ps FF (TNS -3.9 ps), on the se bitstream from partition output to spine row; every segment meets setup (r17a: hold -5.4 ps FF on four segments); with TT added, 89 of 92, TT setup +180.4 ps and hold +6.6 ps | `make flat-timing` in `make signoff`, r18 (22606ae); TT: s19 at 1ddbf9a on r18's netlists and SPEF | setup met; hold open |
-| Slew, every pin of the top | 320 ps at every corner | 68 pins over at SS, 71 at TT, 136 at FF (worst u_xbar_nw/_1224_/B1, 356 to 374 ps); partition met; r19's wire ECO, first round after its first route pass, before the last twin swaps: 23, 21 and 69; r20's: none, none and 7 (324.4 ps at worst) | sign-off's electrical check, r18 (22606ae); r19 (06a83df, stopped) and r20 (6d45371, first round's first route pass), sign-off with `--only electrical,slack` | open (`ec_farm:electrical` in `signoff/pending`) |
-| Sign-off of each level | `SIGNOFF PASS` | partition `SIGNOFF PASS`, 27 passed (28 at r20, with the die-area goal of the current limits, and at r21b, routed again on this build machine: setup +27.7 ps SS, hold +1.6 ps FF); top `SIGNOFF OPEN`, 27 passed, open ir and electrical; DRC 0 and LVS clean at both levels | `make signoff`, r18 (22606ae); partition also r20 (6d45371) and r21b (9105ab4) | partition closed; top open |
+| Slew, every pin of the top | 320 ps at every corner | r18: 68 pins over at SS, 71 at TT, 136 at FF (worst u_xbar_nw/_1224_/B1, 356 to 374 ps); s22x: 1 pin at SS (`u_row_north/_0955_/A`, 370.2 ps), none at TT and FF, before the second round that is to mend it; partition met | sign-off's electrical check: r18 (`make signoff` at 22606ae); s22x (sign-off with `--only`) | open (`ec_farm:electrical` in `signoff/pending`) |
+| Sign-off of each level | `SIGNOFF PASS` | partition `SIGNOFF PASS`, 28 passed (r21b, r22); top `SIGNOFF OPEN`, 27 passed, open ir and electrical (r18); s22x: drc and lvs pass, routing fails on one M3 spacing against a partition's abstract, slack fails on hold at FF (-0.3 ps), electrical one pin | `make signoff`: r18 (22606ae), r21b (9105ab4), r22; s22x with `--only drc,lvs,electrical,slack,routing` | partition closed; top open |
 | Sustained workload | at least 93.75% of lane-cycles | 99.92% | bench test=workload at d5736a0 | met in RTL simulation |
 | Tiles larger than the buffer | reported | 54.92% | bench test=large_tiles at d5736a0 | outside the bound of specification 7.1, which holds with at most one open tile a lane |
 | Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r18 (22606ae) final netlists of both levels (42 passed); RTL at d5736a0 | met |
@@ -245,8 +188,8 @@ constraint, SRAM and supply checks, the floorplan rules, and `signoff run
 | `make cluster-route` | partition through clock tree, routing, final database and GDS |
 | `make cluster-views` | partition LEF and Liberty from the placed database, ideal clock, in `build/ec_cluster/place_views` (for the top's early runs) |
 | `make cluster-views-final` | partition LEF and Liberty from the routed database and sign-off's extraction of it, one corner a session, beside the final database, with each output's latest and earliest arrival at the slow, typical and fast corners |
-| `make farm-cts`, `make farm-repair`, `make farm-global-route`, `make farm-route` | top through its clock tree, repair on its first global route, a global route of the repaired top in a session of its own, and detailed route with its GDS; violations that the detailed route leaves go to the ECO route's later passes |
-| `make farm-eco` | the ECO on the routed top: twin swaps for setup and hold (same footprint, every wire kept), then two rounds of the wire ECO, which repairs slew, setup and hold with new cells (the nets it changes estimated at twice the platform's wire resistance), moves its new cells 0.5 um clear of the M5 supply straps and 54 nm clear of the clock nets' wires on M1 to M2 where free sites allow, and routes only the nets it changed with every other wire held as fixed shapes (a second round whose route is not clean after three passes is dropped, and the first round's database stands, with warning FLW-0944), then twin swaps again; the partitions' clock-to-output arcs take an early derate from their earliest arrivals (`ec_cluster_CORNER_outputs.txt`); the final database, DEF, netlist and GDS are written again |
+| `make farm-cts`, `make farm-repair`, `make farm-global-route`, `make farm-route` | top through its clock tree, repair on its first global route (slew at a 25% margin), a global route of the repaired top in a session of its own, and detailed route with its GDS; violations that the detailed route leaves go to the ECO route's later passes |
+| `make farm-eco` | the ECO on the routed top: twin swaps for setup and hold (same footprint, every wire kept), then two rounds of the wire ECO, which repairs slew, setup and hold with new cells (the nets it changes estimated at twice the platform's wire resistance), moves its new cells 0.5 um clear of the M5 supply straps and 54 nm clear of the clock nets' wires on M1 to M2 where free sites allow, and routes only the nets it changed with every other wire held as fixed shapes, its first pass on the router's whole schedule of 64 iterations (a first round whose third pass leaves only violations against a partition's abstract stands, with warning FLW-0955, for sign-off to judge; a second round whose route is not clean after three passes is dropped, and the first round's database stands, with warning FLW-0944), then twin swaps again; the partitions' clock-to-output arcs take an early derate from their earliest arrivals (`ec_cluster_CORNER_outputs.txt`); the final database, DEF, netlist and GDS are written again |
 | `make farm-power-sources` | bump feed points for the top's sign-off, from its power grid stage |
 | `make flat-timing`, `make lane-latency`, `make own-figures` | flat timing across levels, per-lane latencies, and the layout figures that sign-off leaves out |
 | `make ir-flat` | static drop of the top with every partition's cells, SRAMs and grid joined in, which stands in for sign-off's drop figure of the top (see `ec_farm:ir` in `signoff/pending`) |
