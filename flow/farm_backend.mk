@@ -31,6 +31,11 @@ FARM_ECO_FINAL_INPUTS    = $(FARM_BUILD)/6_eco_wires.odb $(FARM_FLOW)/eco.tcl $(
                            $(addprefix $(FARM_VIEWS)/ec_cluster_,slow_outputs.txt fast_outputs.txt)
 $(eval $(call farm_fingerprint,eco_wires,$(FARM_ECO_WIRES_INPUTS)))
 $(eval $(call farm_fingerprint,eco_final,$(FARM_ECO_FINAL_INPUTS)))
+FARM_ECO_ENDS_INPUTS     = $(FARM_BUILD)/6_eco_final.odb $(FARM_FLOW)/eco_edges.py $(FARM_FLOW)/eco_route.py $(FARM_FLOW)/eco_ends.tcl \
+                           $(FARM_FLOW)/eco_session.tcl $(FARM_FLOW)/final_outputs.tcl $(FARM_FLOW)/session.tcl $(FARM_FLOW)/layers.tcl \
+                           $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib) \
+                           $(addprefix $(FARM_VIEWS)/ec_cluster_,slow_outputs.txt fast_outputs.txt)
+$(eval $(call farm_fingerprint,eco_ends,$(FARM_ECO_ENDS_INPUTS)))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -103,8 +108,9 @@ $(FARM_BUILD)/6_eco.odb: $(FARM_BUILD)/eco.sha256
 # name a partition instance (abstract_markers.py), its database stands as
 # the round's route, the stage says so in a warning (FLW-0955) and in
 # STEM_route_left.txt, and sign-off's drc judges those places on the merged
-# layout, where the partition's own shapes stand in for its abstract. Any
-# other violation still fails the stage.
+# layout, where the partition's own shapes stand in for its abstract, once
+# the last stage (below) has routed those nets again. Any other violation
+# still fails the stage.
 # $(call farm_route_partition_markers,stem,last pass)
 define farm_route_partition_markers
 { test -f $(FARM_BUILD)/$(1)_routed-pass$(2).odb || exit 1; \
@@ -173,6 +179,31 @@ $(FARM_BUILD)/6_eco_final.odb: $(FARM_BUILD)/eco_final.sha256
 	$(FARM_ECO) FARM_ECO_IN=6_eco_wires.odb FARM_ECO_OUT=6_eco_final.odb FARM_ECO_STEP=repair RUN_LOG_NAME_STEM=6_eco_final run
 	$(FARM_ECO) FARM_ECO_IN=6_eco_wires.odb FARM_ECO_OUT=6_eco_final.odb FARM_ECO_STEP=apply RUN_LOG_NAME_STEM=6_eco_final_apply run
 
+# The last stage mends what the last twin swaps leave, in two parts, and
+# writes the final outputs again.
+# - Edges: every top net with an M3 shape within one M3 pitch outside a
+#   partition's north or south edge, where the shape's end faces the
+#   abstract's obstruction (M3's end-of-line rule), is routed again with M3
+#   obstructions on those bands and every other wire held (eco_edges.py,
+#   eco_route.py). On r22 the wire ECO left one such via (FLW-0955), which
+#   sign-off's routing check, reading the abstract too, reported. With no
+#   such net the database passes on unchanged; a route that ends with a
+#   violation, or a net left in a band, fails the stage.
+# - Ends: the capturing register of each hold path still under the twin
+#   swaps' margin is swapped for its R twin where its setup allows
+#   (eco_ends.tcl), for paths whose cells are all R already.
+FARM_ECO_EDGES = $(FARM_ORFS) RUN_SCRIPT=$(FARM_FLOW)/eco_edges.py FARM_ECO_EDGES_OUT=6_eco_edges.odb
+FARM_ECO_ENDS  = $(FARM_ORFS) RUN_SCRIPT=$(FARM_FLOW)/eco_ends.tcl FARM_ECO_ENDS_IN=6_eco_edges.odb FARM_ECO_ENDS_OUT=6_eco_ends.odb
+$(FARM_BUILD)/6_eco_ends.odb: $(FARM_BUILD)/eco_ends.sha256
+	rm -f $(FARM_BUILD)/6_eco_edges.odb $(FARM_BUILD)/6_eco_edges_placed.odb $(FARM_BUILD)/6_eco_edges_routed*.odb
+	$(FARM_ECO_EDGES) FARM_ECO_EDGES_STEP=prepare FARM_ECO_EDGES_IN=6_eco_final.odb RUN_LOG_NAME_STEM=6_eco_edges_prepare run
+	test -f $(FARM_BUILD)/6_eco_edges.odb || { $(call farm_route_passes,6_eco_edges,1 2 3) && \
+	  $(FARM_ECO_EDGES) FARM_ECO_EDGES_STEP=finish RUN_LOG_NAME_STEM=6_eco_edges_finish run; }
+	test -f $(FARM_BUILD)/6_eco_edges.odb
+	$(FARM_ECO_ENDS) FARM_ECO_ENDS_STEP=extract RUN_LOG_NAME_STEM=6_eco_ends_extract run
+	$(FARM_ECO_ENDS) FARM_ECO_ENDS_STEP=repair RUN_LOG_NAME_STEM=6_eco_ends run
+	$(FARM_ECO_ENDS) FARM_ECO_ENDS_STEP=apply RUN_LOG_NAME_STEM=6_eco_ends_apply run
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
@@ -182,7 +213,7 @@ farm-cts:          $(FARM_BUILD)/5_cts.odb
 farm-repair:       $(FARM_BUILD)/6_1_repair.odb
 farm-global-route: $(FARM_BUILD)/6_1_grt.odb
 farm-route:        $(FARM_BUILD)/6_route.odb
-farm-eco:          $(FARM_BUILD)/6_eco_final.odb
+farm-eco:          $(FARM_BUILD)/6_eco_ends.odb
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -194,7 +225,7 @@ FARM_SIGNOFF      ?= build/signoff/ec_farm
 FARM_VIEW_CORNERS := slow typical fast
 farm_view_spef     = $(abspath $(FARM_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)).spef)
 
-$(FARM_BUILD)/views.done: $(FARM_BUILD)/6_eco_final.odb $(FARM_FLOW)/views.tcl $(FARM_FLOW)/session.tcl $(FARM_SDC) \
+$(FARM_BUILD)/views.done: $(FARM_BUILD)/6_eco_ends.odb $(FARM_FLOW)/views.tcl $(FARM_FLOW)/session.tcl $(FARM_SDC) \
                           $(addprefix $(FARM_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef)
 	$(foreach corner,$(FARM_VIEW_CORNERS),$(FARM_ORFS) FARM_VIEW_CORNER=$(corner) FARM_VIEW_SPEF=$(call farm_view_spef,$(corner)) \
 	  RUN_SCRIPT=$(FARM_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$(corner) run &&) true
