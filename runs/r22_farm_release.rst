@@ -213,4 +213,57 @@ round's first route pass read the same counts as r22's, iteration by
 iteration (13,320 at 0 to 1 at 13), as a run at a fixed thread count
 should.
 
-At 08:55 it was in the round's second route pass.
+Its three passes left the same one marker each as r22's (pass 3:
+``u_credit/net16544`` against ``u_cluster_nw`` at (91.188, 301.289) um),
+and the round's route stood with warning FLW-0955. The round's final step
+read setup +16.9 ps and hold -9.8 ps (flow margins) and 1 pin over the
+slew limit, so the second round ran (09:07 to 09:18,
+``6_eco_wires2_repair.log``): at the 10% margin 2 + 2 buffers, 4 new
+cells, 6 nets to route and 28 released over them, 34 in all; its first
+route pass went 133, 21, 13, 12, 12 and 0 violations, clean. Its final
+step read setup +16.9 ps, hold -9.8 ps and no pin over the slew limit, and
+its database became ``6_eco_wires.odb`` (the first time a second round
+routed clean in a ``make signoff``). The second round does not route the
+first round's marker again, which stayed. The last twin swaps
+(``6_eco_final.log``): hold rounds with 204, 60 and 58 endpoints under 5
+ps, 186 cells swapped, setup +16.9 ps and hold -0.5 ps after (flow
+margins).
+
+Sign-off of the top (``build/signoff/ec_farm``, read from the clone's
+``signoff/pending`` as of 5731c8b's parent commits, so without the rows
+that 13e0bb5 added)::
+
+    FAIL  electrical   13 of 14 items passed, 137 s
+            fail pending/*: nothing fails under the pending row ec_farm:electrical: remove the row
+    FAIL  slack        34 of 36 items passed, 140 s
+            fail hold/func/FF: -0.000334 ns (at least 0), u_config/lane_map_q[19]$_SDFFE_PN0P_/QN to u_config/active_map[19]$_SDFFE_PN0P_/D; 2 of 18167 endpoints miss, by 0.000464 ns in all
+            fail hold/shift/FF: (the same)
+    OPEN  ir           0 of 2 items passed, 550 s
+            fail drop/VDD: 4.7719 % (at most 2.5), 33.4 mV at u_cluster_nw (52.111, 235.98) [open: tool: ...]
+            fail drop/VSS: 4.35 % (at most 2.5), 30.5 mV at u_cluster_ne (166.923, 235.98) [open: tool: ...]
+    FAIL  routing      5 of 6 items passed, 763 s
+            fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: inst:u_cluster_nw and u_credit/net16544 at 91.197 301.298 um
+    PASS  drc          3 of 3 items passed, 1941 s
+    figures: ... power_mw=156.59 ... setup_slack_ns=0.018483 hold_slack_ns=-0.000334
+    SIGNOFF FAIL ec_farm (not signed off): 25 passed; failed: routing, slack, electrical; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+So slew was met at every corner in func and shift; lvs, drc, equiv,
+power, gatesim, mutants, coverage and the record passed. The hold miss:
+``lane_map_q[19]`` (cfg_clk, an R register) through ``u_config/_7186_``
+(NAND2x1, R) and ``_7187_`` (OA211x2, R) to ``active_map[19]`` (clk, an L
+register), slack -0.3 ps; the second endpoint is ``active_map[22]``,
+-0.1 ps. No cell on the path has a slower twin, so the twin swaps could not
+mend it.
+
+Flat timing (``make flat-timing``): 90 of 92 rows pass; func setup +19.6
+ps at SS, +197.3 ps at TT and +260.9 ps at FF; hold +7.6 ps at SS, +6.9 ps
+at TT and -0.3 ps at FF (TNS -0.5 ps, the same two endpoints), the same in
+shift; every spine segment passes. ``make ir-flat``: 6 passed (2.22% VDD
+and 2.18% VSS at any cell, at 156.59 mW). Own figures 34 passed, lane
+latencies 42 passed, four-state reset simulation of the netlists 50
+passed, shift of the 16 scan chains 40 passed. ``make handoff`` wrote
+both levels' views and the standalone SDCs of each mode from the final
+databases, and their check passed: 6 of 6 for the partition (no variable
+read, loads alone, hold from ``scan_en`` to ``clk`` at the launch edge) and
+8 of 8 for the top (the same, and hold from ``scan_en`` to ``cfg_clk`` at
+the launch edge). make then stopped with the sign-off's error status.
