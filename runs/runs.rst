@@ -102,4 +102,10 @@ r22   ec_farm    detailed route, clean  n/a        n/a      n/a      0          
 r22   ec_farm    ECO, twins             +19.0      n/a      -18.1    n/a        0      n/a     n/a        cc3cf22  ``r22_farm_release.rst``
 r22   ec_farm    round one, pass 3      n/a        n/a      n/a      n/a        1      n/a     n/a        cc3cf22  ``r22_farm_release.rst``
 s22x  ec_farm    last twins, part       +17.7      0        -0.3     n/a        1      n/a     n/a        ad77a2c  ``r22_farm_release.rst``
+r22b  ec_farm    round two, clean       +16.9      n/a      -9.8     n/a        0      n/a     n/a        ad77a2c  ``r22_farm_release.rst``
+r22b  ec_farm    sign-off, FAIL         +18.5      0        -0.3     n/a        1      n/a     n/a        5731c8b  ``r22_farm_release.rst``
+s23   ec_farm    last stage, trial      n/a        n/a      n/a      n/a        0      n/a     n/a        04f35b4  ``r23_farm_release.rst``
+r23   ec_farm    last stage             +16.9      n/a      -0.6     n/a        0      n/a     n/a        04f35b4  ``r23_farm_release.rst``
+r23   ec_cluster sign-off, PASS         +27.7      0        +1.6     0          0      30,324  4,563      3055736  ``r23_farm_release.rst``
+r23   ec_farm    sign-off, OPEN (ir)    +19.0      0        +0.8     n/a        0      44,485  n/a        3055736  ``r23_farm_release.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================

@@ -23,15 +23,15 @@ ec_farm,bench_credit_loop_busy_pct,100
 ec_farm,bench_lane_busy_pct,99.92
 ec_farm,bench_large_tile_busy_pct,54.92
 ec_farm,bench_start_credit_cycles,11
-ec_farm,cell_area_um2,7091.62
+ec_farm,cell_area_um2,7146.82
 ec_farm,core_area_um2,69256.7
 ec_farm,die_area_um2,69493.1
 ec_farm,excepted_endpoints,0
 ec_farm,exceptions,1
-ec_farm,hold_slack_ns,0.001421
+ec_farm,hold_slack_ns,0.000846
 ec_farm,period_ns,1.25
-ec_farm,power_mw,156.521
-ec_farm,setup_slack_ns,0.009218
+ec_farm,power_mw,156.585
+ec_farm,setup_slack_ns,0.018976
 ec_farm,synth_cells,36623
 ec_farm,timed_endpoints,36816
-ec_farm,wire_length_um,400860
+ec_farm,wire_length_um,404528
