@@ -31,7 +31,7 @@ FARM_ECO_FINAL_INPUTS    = $(FARM_BUILD)/6_eco_wires.odb $(FARM_FLOW)/eco.tcl $(
                            $(addprefix $(FARM_VIEWS)/ec_cluster_,slow_outputs.txt fast_outputs.txt)
 $(eval $(call farm_fingerprint,eco_wires,$(FARM_ECO_WIRES_INPUTS)))
 $(eval $(call farm_fingerprint,eco_final,$(FARM_ECO_FINAL_INPUTS)))
-FARM_ECO_ENDS_INPUTS     = $(FARM_BUILD)/6_eco_final.odb $(FARM_FLOW)/eco_edges.py $(FARM_FLOW)/eco_route.py $(FARM_FLOW)/eco_ends.tcl \
+FARM_ECO_ENDS_INPUTS     = $(FARM_BUILD)/6_eco_final.odb $(FARM_FLOW)/eco_edges.py $(FARM_FLOW)/eco_route.py $(FARM_FLOW)/eco_ends.tcl $(FARM_FLOW)/eco.tcl \
                            $(FARM_FLOW)/eco_session.tcl $(FARM_FLOW)/final_outputs.tcl $(FARM_FLOW)/session.tcl $(FARM_FLOW)/layers.tcl \
                            $(FARM_SDC) $(addprefix $(FARM_VIEWS)/ec_cluster_,slow.lib fast.lib) \
                            $(addprefix $(FARM_VIEWS)/ec_cluster_,slow_outputs.txt fast_outputs.txt)
@@ -191,18 +191,19 @@ $(FARM_BUILD)/6_eco_final.odb: $(FARM_BUILD)/eco_final.sha256
 #   violation, or a net left in a band, fails the stage.
 # - Ends: the capturing register of each hold path still under the twin
 #   swaps' margin is swapped for its R twin where its setup allows
-#   (eco_ends.tcl), for paths whose cells are all R already.
+#   (eco_ends.tcl, between eco.tcl's extraction and apply steps), for paths
+#   whose cells are all R already.
 FARM_ECO_EDGES = $(FARM_ORFS) RUN_SCRIPT=$(FARM_FLOW)/eco_edges.py FARM_ECO_EDGES_OUT=6_eco_edges.odb
-FARM_ECO_ENDS  = $(FARM_ORFS) RUN_SCRIPT=$(FARM_FLOW)/eco_ends.tcl FARM_ECO_ENDS_IN=6_eco_edges.odb FARM_ECO_ENDS_OUT=6_eco_ends.odb
+FARM_ECO_ENDS  = FARM_ECO_IN=6_eco_edges.odb FARM_ECO_OUT=6_eco_ends.odb
 $(FARM_BUILD)/6_eco_ends.odb: $(FARM_BUILD)/eco_ends.sha256
 	rm -f $(FARM_BUILD)/6_eco_edges.odb $(FARM_BUILD)/6_eco_edges_placed.odb $(FARM_BUILD)/6_eco_edges_routed*.odb
 	$(FARM_ECO_EDGES) FARM_ECO_EDGES_STEP=prepare FARM_ECO_EDGES_IN=6_eco_final.odb RUN_LOG_NAME_STEM=6_eco_edges_prepare run
 	test -f $(FARM_BUILD)/6_eco_edges.odb || { $(call farm_route_passes,6_eco_edges,1 2 3) && \
 	  $(FARM_ECO_EDGES) FARM_ECO_EDGES_STEP=finish RUN_LOG_NAME_STEM=6_eco_edges_finish run; }
 	test -f $(FARM_BUILD)/6_eco_edges.odb
-	$(FARM_ECO_ENDS) FARM_ECO_ENDS_STEP=extract RUN_LOG_NAME_STEM=6_eco_ends_extract run
-	$(FARM_ECO_ENDS) FARM_ECO_ENDS_STEP=repair RUN_LOG_NAME_STEM=6_eco_ends run
-	$(FARM_ECO_ENDS) FARM_ECO_ENDS_STEP=apply RUN_LOG_NAME_STEM=6_eco_ends_apply run
+	$(FARM_ECO) $(FARM_ECO_ENDS) FARM_ECO_STEP=extract RUN_LOG_NAME_STEM=6_eco_ends_extract run
+	$(FARM_ORFS) $(FARM_ECO_ENDS) RUN_SCRIPT=$(FARM_FLOW)/eco_ends.tcl RUN_LOG_NAME_STEM=6_eco_ends run
+	$(FARM_ECO) $(FARM_ECO_ENDS) FARM_ECO_STEP=apply RUN_LOG_NAME_STEM=6_eco_ends_apply run
 
 # -----------------------------------------------------------------------------
 # Targets

@@ -14,73 +14,42 @@
 # pins, where its outputs keep 60 ps of setup slack (the twin swaps'
 # reserve, which covers its slower clock-to-output) and its data pin 20 ps
 # (its larger setup time). Wires stay as routed.
-# It runs in sessions of its own (FARM_ECO_ENDS_STEP):
-#   extract  extraction of FARM_ECO_ENDS_IN (results folder)
-#   repair   timing on that extraction, the swaps made in memory and listed
-#            in objects/STEM_ends.txt
-#   apply    the listed swaps on a fresh read of the database, the timing
-#            after them, STEM.odb and the final outputs
-# STEM is FARM_ECO_ENDS_OUT without its extension.
+# This script is the middle step of three, each a session of its own; the
+# other two are eco.tcl's (FARM_ECO_IN=6_eco_edges.odb,
+# FARM_ECO_OUT=6_eco_ends.odb, farm_backend.mk):
+#   eco.tcl, FARM_ECO_STEP=extract  extraction, objects/STEM_before.spef
+#   eco_ends.tcl                    timing on that extraction, the swaps
+#                                   made in memory and listed in
+#                                   objects/STEM_swaps.txt
+#   eco.tcl, FARM_ECO_STEP=apply    the listed swaps on a fresh read of the
+#                                   database, the timing after them,
+#                                   STEM.odb and the final outputs
+# STEM is FARM_ECO_OUT without its extension.
 
 source $::env(PLATFORM_TCL)
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/eco_session.tcl
-open_eco_database $::env(FARM_ECO_ENDS_IN)
-set stem  [file rootname $::env(FARM_ECO_ENDS_OUT)]
-set step  $::env(FARM_ECO_ENDS_STEP)
-set spef  $objects/${stem}_ends.spef
-set swaps $objects/${stem}_ends.txt
-
-# Extraction in a session of its own, since extract_parasitics drops the
-# router's patches from the database in memory (see eco.tcl).
-if {$step eq "extract"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    exit
-}
-if {$step ni {repair apply}} { utl::error FLW 970 "eco_ends.tcl: unknown step '$step'" }
-read_extraction $spef
+open_eco_database $::env(FARM_ECO_IN)
+set stem  [file rootname $::env(FARM_ECO_OUT)]
+set swaps $objects/${stem}_swaps.txt
+read_extraction $objects/${stem}_before.spef
 
 # The twin swaps' constraints and margins (eco.tcl)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/layers.tcl
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 set_thread_count 8
 set block [ord::get_db_block]
 partition_hold_margin
 partition_early_derate
 partition_output_hold_margin
 
-if {$step eq "apply"} {
-    set source [open $swaps]
-    set count 0
-    foreach line [split [string trim [read $source]] \n] {
-        if {$line eq ""} continue
-        lassign $line name master_name
-        set inst [$block findInst $name]
-        set master [[ord::get_db] findMaster $master_name]
-        if {$inst eq "NULL" || $master eq "NULL"} {
-            utl::error FLW 971 "register swap $name to $master_name names no cell or master"
-        }
-        $inst swapMaster $master
-        incr count
-    }
-    close $source
-    timing_report ${stem}_ends_after.rpt
-    lassign [worst_slacks] setup_after hold_after
-    utl::info FLW 972 [format "routed top after %d register swaps: setup %.1f ps, hold %.1f ps (flow margins)" \
-        $count $setup_after $hold_after]
-    write_db $results/$::env(FARM_ECO_ENDS_OUT)
-    write_final_outputs $results
-    exit
-}
-
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-timing_report ${stem}_ends_before.rpt
+timing_report ${stem}_before.rpt
 lassign [worst_slacks] setup_before hold_before
 utl::info FLW 973 [format "routed top before the register swaps: setup %.1f ps, hold %.1f ps (flow margins)" \
     $setup_before $hold_before]
