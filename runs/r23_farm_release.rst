@@ -143,8 +143,28 @@ scan-shift`` (16 chains): 40 passed.
 SPEF at three corners, and the standalone SDC of each mode; their check
 passed 6 of 6 for the partition and 8 of 8 for the top.
 
+r24: the register swaps on eco.tcl's steps (2712977)
+====================================================
+
+``eco_ends.tcl`` had carried its own copies of ``eco.tcl``'s extraction and
+apply steps; 2712977 makes it the repair step alone, between those two
+steps of ``eco.tcl``, whose file names it takes (``STEM_before.spef``,
+``STEM_swaps.txt``). s24 ran the changed stage by ``make farm-eco`` in
+r23's clone (17:37 to 17:46), with the files of 2712977 copied in before
+the commit: the same one net routed again, the same 20 registers swapped,
+and a final DEF byte for byte r23's (md5 ef6dbc53a98fb42f24aeae1da4515a77).
+
+r24: ``make -j2 signoff`` in the same clone at 2712977, 17:52 to 18:53,
+with the same environment as r23; no flow stage ran again. Every item and
+figure of both sign-off runs, flat timing, ``ir-flat``, own figures, lane
+latencies, the reset and scan-shift simulations and the hand-off check
+read as in r23, apart from run times: ``SIGNOFF PASS ec_cluster: 28
+passed``; ``SIGNOFF OPEN ec_farm (not signed off): 28 passed; open: ir``;
+setup +19.0 ps at SS, hold +0.8 ps at FF, 404,528 um, 156.59 mW. The
+sign-off excerpts in ``runs/`` are r24's.
+
 Picture
 =======
 
-``runs/ec_farm_r23_final.png``: r23's final DEF with the partitions as
-their abstracts, by ``scripts/layout_png.py``.
+``runs/ec_farm_r23_final.png``: r23's final DEF (r24's is the same) with
+the partitions as their abstracts, by ``scripts/layout_png.py``.

@@ -108,4 +108,6 @@ s23   ec_farm    last stage, trial      n/a        n/a      n/a      n/a        
 r23   ec_farm    last stage             +16.9      n/a      -0.6     n/a        0      n/a     n/a        04f35b4  ``r23_farm_release.rst``
 r23   ec_cluster sign-off, PASS         +27.7      0        +1.6     0          0      30,324  4,563      3055736  ``r23_farm_release.rst``
 r23   ec_farm    sign-off, OPEN (ir)    +19.0      0        +0.8     n/a        0      44,485  n/a        3055736  ``r23_farm_release.rst``
+s24   ec_farm    last stage, eco.tcl    +16.9      n/a      -0.6     n/a        0      n/a     n/a        2712977  ``r23_farm_release.rst``
+r24   ec_farm    sign-off, OPEN (ir)    +19.0      0        +0.8     n/a        0      44,485  n/a        2712977  ``r23_farm_release.rst``
 ===== ========== ====================== ========== ======== ======== ========== ====== ======= ========== ======== =========================

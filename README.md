@@ -15,7 +15,7 @@ north and south bands and the tile queue SRAM, and the partition
 `ec_cluster`, which holds `LANES` = 3 lanes and is placed four times (12
 lanes in all).
 
-![Top as make signoff built it, partitions as their abstracts (r23)](runs/ec_farm_r23_final.png)
+![Top as make signoff built it, partitions as their abstracts (r23; r24's final DEF is the same)](runs/ec_farm_r23_final.png)
 
 ## Status
 
@@ -25,8 +25,9 @@ and their own flows. CI runs the function and placement checks of both
 empty HOME at commit 3055736, niced beside r23). RTL is frozen at commit
 d5736a0 (see below).
 
-`make signoff` last ran to its end at commit 3055736 (r23, on this build
-machine), with no error from make:
+`make signoff` last ran to its end at commit 2712977 (r24, on this build
+machine), with no error from make, and read every figure below as r23 had
+at 3055736 (the two commits build the same final layout):
 
 - `SIGNOFF PASS ec_cluster: 28 passed`.
 - `SIGNOFF OPEN ec_farm (not signed off): 28 passed; open: ir`. Slack,
@@ -59,12 +60,13 @@ that no swap can replace and routes only the nets it changed with every
 other wire held, twin swaps again, and a last stage that routes again any
 net whose M3 ends too near a partition's north or south edge and swaps the
 capturing register of a hold path whose cells are all R twins for its R
-twin. Record r23 follows that last stage and the sign-off run.
+twin. Record r23 follows that last stage and the sign-off runs r23 and
+r24.
 
 Each open item stands in `signoff/pending` with its figure. The testbench's
 known weaknesses (what the ports cannot show, and the mutants that survive
 for that reason) are the `bench_*` rows of `signoff/pending`; there is no
-separate `tb/pending`. Records r06 to r23 trace the back end.
+separate `tb/pending`. Records r06 to r23 trace the back end (r24 in r23's).
 
 ![Routed partition](runs/ec_cluster_route.png)
 
@@ -83,25 +85,25 @@ that gave it; runs are recorded in `runs/`.
 
 | Target | Bound | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, func, SS, 5% OCV | 1.25 ns | partition: setup +27.7 ps SS, hold +1.6 ps FF; top: setup +19.0 ps SS, hold +0.8 ps FF, met at every corner in func and shift | sign-off's slack, `make signoff` r23 (3055736) | met |
-| AXI4-Lite clock | 2.5 ns, edge-aligned | 99 cfg_clk port registers 755.1 to 760.6 ps at SS against a clk mean of 719.2 ps, placement estimate of the top's wires; sign-off's slack met | own figures and sign-off's slack, r23 (3055736) | met |
-| Flat timing across levels | slack not negative | 92 of 92 rows pass; setup +19.6 ps SS, +197.3 ps TT, +260.9 ps FF; hold +7.6 ps SS, +6.9 ps TT, +0.8 ps FF; every spine segment passes | `make flat-timing` in `make signoff`, r23 (3055736) | met |
-| Slew, every pin of the top | 320 ps at every corner | no pin over at any corner in func and shift (worst 268.1 ps at SS); partition met | sign-off's electrical check, r23 (3055736) | met |
-| Sign-off of each level | `SIGNOFF PASS` | partition `SIGNOFF PASS`, 28 passed; top `SIGNOFF OPEN`, 28 passed, open only ir (a tool row) | `make signoff`, r23 (3055736) | partition closed; top open on the tool row `ec_farm:ir` |
+| Core clock, func, SS, 5% OCV | 1.25 ns | partition: setup +27.7 ps SS, hold +1.6 ps FF; top: setup +19.0 ps SS, hold +0.8 ps FF, met at every corner in func and shift | sign-off's slack, `make signoff` r24 (2712977) | met |
+| AXI4-Lite clock | 2.5 ns, edge-aligned | 99 cfg_clk port registers 755.1 to 760.6 ps at SS against a clk mean of 719.2 ps, placement estimate of the top's wires; sign-off's slack met | own figures and sign-off's slack, r24 (2712977) | met |
+| Flat timing across levels | slack not negative | 92 of 92 rows pass; setup +19.6 ps SS, +197.3 ps TT, +260.9 ps FF; hold +7.6 ps SS, +6.9 ps TT, +0.8 ps FF; every spine segment passes | `make flat-timing` in `make signoff`, r24 (2712977) | met |
+| Slew, every pin of the top | 320 ps at every corner | no pin over at any corner in func and shift (worst 268.1 ps at SS); partition met | sign-off's electrical check, r24 (2712977) | met |
+| Sign-off of each level | `SIGNOFF PASS` | partition `SIGNOFF PASS`, 28 passed; top `SIGNOFF OPEN`, 28 passed, open only ir (a tool row) | `make signoff`, r24 (2712977) | partition closed; top open on the tool row `ec_farm:ir` |
 | Sustained workload | at least 93.75% of lane-cycles | 99.92% | bench test=workload at d5736a0 | met in RTL simulation |
 | Tiles larger than the buffer | reported | 54.92% | bench test=large_tiles at d5736a0 | outside the bound of specification 7.1, which holds with at most one open tile a lane |
-| Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r23 (3055736) final netlists of both levels (42 passed); RTL at d5736a0 | met |
-| Credit latency, every lane | at most 5 cycles, equal | 4 on all 12 lanes | `make lane-latency` on the r23 (3055736) final netlists | met |
-| Bitstream latency, every lane | at most 6 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r23 (3055736) final netlists | met |
-| SLVT share | at most 28% | partition 9.2%, top 21.3%, farm 12.5% (routed databases) | `make own-figures` on r23 (3055736) | met |
+| Bin word latency, every lane | at most 5 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r24 (2712977) final netlists of both levels (42 passed); RTL at d5736a0 | met |
+| Credit latency, every lane | at most 5 cycles, equal | 4 on all 12 lanes | `make lane-latency` on the r24 (2712977) final netlists | met |
+| Bitstream latency, every lane | at most 6 cycles, equal | 5 on all 12 lanes | `make lane-latency` on the r24 (2712977) final netlists | met |
+| SLVT share | at most 28% | partition 9.2%, top 21.3%, farm 12.5% (routed databases) | `make own-figures` on r24 (2712977) | met |
 | Partition starting utilization | 54% | 54.0% | own figures, r07 (dbdc650) | met |
-| Spine and channel | at most 10 um | 9.99 and 9.72 um | own figures on r23 (3055736) | met |
-| Skew at port registers | 5% of the period | partition met; top: 463 clk port registers 700.6 to 743.4 ps against a mean of 719.2 ps at SS, 24.2 ps off (16.8 ps TT, 15.4 ps FF), with the top's wires estimated from placement as `make signoff` runs it; spine within 10.8 ps, partitions within 28.5 ps | own figures on the r23 (3055736) final database | met |
-| Static IR drop | 3% per rail (0.5% + 2.5%) | partition 0.19% at TT; top with the partitions joined in (`make ir-flat`): 0.97% (VDD) and 0.98% (VSS) at the top's cells, 2.22% and 2.18% at any cell, 2.07% and 1.99% as the top's share at the partitions' cells, at 156.59 mW; sign-off's figure, with each partition as one macro: 4.77% on VDD, 4.35% on VSS | r07 (dbdc650); r23 (3055736) | met by `make ir-flat`; sign-off's figure open as a tool row |
+| Spine and channel | at most 10 um | 9.99 and 9.72 um | own figures on r24 (2712977) | met |
+| Skew at port registers | 5% of the period | partition met; top: 463 clk port registers 700.6 to 743.4 ps against a mean of 719.2 ps at SS, 24.2 ps off (16.8 ps TT, 15.4 ps FF), with the top's wires estimated from placement as `make signoff` runs it; spine within 10.8 ps, partitions within 28.5 ps | own figures on the r24 (2712977) final database | met |
+| Static IR drop | 3% per rail (0.5% + 2.5%) | partition 0.19% at TT; top with the partitions joined in (`make ir-flat`): 0.97% (VDD) and 0.98% (VSS) at the top's cells, 2.22% and 2.18% at any cell, 2.07% and 1.99% as the top's share at the partitions' cells, at 156.59 mW; sign-off's figure, with each partition as one macro: 4.77% on VDD, 4.35% on VSS | r07 (dbdc650); r24 (2712977) | met by `make ir-flat`; sign-off's figure open as a tool row |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 20, partition 26 and 18 | CI at 12f90e7, r07 (dbdc650) | met |
 | Coverage | 90% lines and branches | top 99.35% and 98.96%, partition 98.92% and 98.57% | signoff coverage in CI at 3cc0f36 and fdfb939 | met |
 | Synthesized size | 1.5 x the planned cells | partition 28,780 of 72,000, top 36,623 of 45,000 | signoff size at d5736a0 | met |
-| Cells as placed | about 111,000 | partition 30,324 routed; top 44,485 routed; 4 x 30,324 + 44,485 = 165,781 | own figures on the r23 (3055736) final databases | over the estimate at LANES = 3, the nearer size |
+| Cells as placed | about 111,000 | partition 30,324 routed; top 44,485 routed; 4 x 30,324 + 44,485 = 165,781 | own figures on the r24 (2712977) final databases | over the estimate at LANES = 3, the nearer size |
 
 ## Use
 
