@@ -21,8 +21,8 @@ lanes in all).
 
 Both levels have full RTL, a self-checking testbench, Murphi protocol models
 and their own flows. CI runs the function and placement checks of both
-(`make ci`: 11 passed, 0 failed in 29 minutes from a clean clone with an
-empty HOME at commit 3055736, niced beside r23). RTL is frozen at commit
+(`make ci`: 11 passed, 0 failed in 20 minutes from a clean clone with an
+empty HOME at commit b435618). RTL is frozen at commit
 d5736a0 (see below).
 
 `make signoff` last ran to its end at commit 2712977 (r24, on this build
